@@ -279,6 +279,7 @@ module dvf #(
     .axil_clk            (axil_clk),
     .rst_axil_n          (rst_axil_n),
     .rst_core_axil_n     (rst_core_axil_n),
+    .scan_en             (scan_en),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
     .s_axil_awaddr       (s_axil_awaddr),

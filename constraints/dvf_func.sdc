@@ -1,0 +1,78 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+# axil_clk is clk divided by two at the chip top, so both are timed together.
+create_clock -name clk -period 891 [get_ports clk]
+create_clock -name axil_clk -period 1782 [get_ports axil_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM macros have only a typical view, so they take a wider derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x128 */fakeram7_256x32}]
+
+# TEST CONTROLS
+# Functional mode holds scan off. The flow sets ::scan_control_free to leave both
+# inputs live, so that the shift paths also get hold repair.
+if {![info exists ::scan_control_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# PORT ELECTRICALS
+# A neighbouring correlator block drives every input through a mid-size buffer,
+# and every output sees a few gate inputs over a short abutted wire.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# TRACK STREAM
+set outside [at_mean_arrival clk]
+set track_inputs [get_ports {s_axis_trk_tvalid s_axis_trk_tdata[*] s_axis_trk_tlast}]
+set_input_delay {*}$outside -max 356 $track_inputs
+set_input_delay {*}$outside -min 0 $track_inputs
+set_output_delay {*}$outside -max 356 [get_ports s_axis_trk_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_trk_tready]
+
+# TRIGGER WORD
+set_output_delay {*}$outside -max 490 [get_ports {trig_valid trig_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {trig_valid trig_data[*]}]
+
+# SCAN PORTS
+set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -max 400 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# AXI4-LITE
+set outside [at_mean_arrival axil_clk]
+set axil_inputs [get_ports {
+  s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]
+  s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready
+}]
+set axil_outputs [get_ports {
+  s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*]
+  s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]
+}]
+set_input_delay {*}$outside -max 800 $axil_inputs
+set_input_delay {*}$outside -min 0 $axil_inputs
+set_output_delay {*}$outside -max 800 $axil_outputs
+set_output_delay {*}$outside -min 0 $axil_outputs
+
+# RESETS
+# Both resets arrive asynchronously and only enter reset synchronizers, so they
+# are bounded by one period of their own clock and carry no hold check.
+set_max_delay -ignore_clock_latency 891 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1782 -from [get_ports axil_rst_n]
+set_false_path -hold -from [get_ports axil_rst_n]
