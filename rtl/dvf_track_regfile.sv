@@ -1,0 +1,62 @@
+// Register file of the kept track records in z0 order, with an anchor port and a partner port.
+module dvf_track_regfile
+  import dvf_pkg::*;
+#(
+  parameter int LANES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   write,
+  input  logic [4:0]             write_index,
+  input  logic [RECORD_BITS-1:0] write_record,
+
+  input  logic [KEPT_TRACKS-1:0] anchor_select,     // one-hot
+  output logic [RECORD_BITS-1:0] anchor_record,
+  input  logic [KEPT_TRACKS-1:0] partner_select,    // one-hot
+  output logic [RECORD_BITS-1:0] partner_record [LANES],
+  output logic signed [10:0]     z0_column      [KEPT_TRACKS]
+);
+
+  logic [RECORD_BITS-1:0] entry [KEPT_TRACKS];
+
+  // ENTRIES
+  for (genvar k = 0; k < KEPT_TRACKS; k++) begin : g_entry
+    logic                   entry_clk;
+    logic [RECORD_BITS-1:0] value;
+
+    dvf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write && write_index == 5'(k)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_record;
+    end
+
+    assign entry[k]     = value;
+    assign z0_column[k] = value[Z0_LSB +: 11];
+  end
+
+  // READ PORTS
+  // With two lanes port B also returns the entry after the partner.
+  always_comb begin
+    anchor_record = '0;
+    for (int k = 0; k < KEPT_TRACKS; k++) begin
+      anchor_record |= entry[k] & {RECORD_BITS{anchor_select[k]}};
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_partner
+    always_comb begin
+      partner_record[lane] = '0;
+      for (int k = lane; k < KEPT_TRACKS; k++) begin
+        partner_record[lane] |= entry[k] & {RECORD_BITS{partner_select[k-lane]}};
+      end
+    end
+  end
+
+endmodule
