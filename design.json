@@ -18,6 +18,7 @@
     "rtl/dvf_lane_monitor.sv",
     "rtl/dvf_multiply.sv",
     "rtl/dvf_pair_queue.sv",
+    "rtl/dvf_product_rows.sv",
     "rtl/dvf_reset_sync.sv",
     "rtl/dvf_rsqrt.sv",
     "rtl/dvf_sin_table.sv",
@@ -68,7 +69,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -78,10 +79,10 @@
       "+test=config",
       "+test=clusters",
       "+test=wrap_reload",
-      "+test=reset_core",
-      "+test=reset_axil",
-      "+test=reset_both",
-      "+test=axil"
+      "+test=reset_core +seed=1",
+      "+test=reset_axil +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=axil +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

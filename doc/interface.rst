@@ -105,6 +105,6 @@ write and read offered together                   write first
 AXI4-Lite during either reset                     not taken, no response
 ``rst_n`` during an event                         event lost, no word, next event is resynchronization
 beat 129 of an event, or any beat 128 cycles on   the whole event is discarded with an error word at its ``tlast``
-a first beat with three words pending             waits, ``tready`` low until a word leaves
+a first beat with three words pending             waits, ``tready`` rises within two cycles of a word leaving
 ``CONTROL.clear`` while a breach occurs           either order, the bit may stay set
 ================================================  ==========================================================

@@ -299,7 +299,9 @@ After a core reset the engine cannot know whether the track finder is in the mid
 ``tready``
 ~~~~~~~~~~
 
-``s_axis_trk_tready`` is registered. While an event is open it is high. Between events it is high when the engine runs, a track buffer is free and fewer than three release timers are in use. It is low while the core reset is active and for the cycles that the reset synchronizer adds. With legal traffic and the engine running, ``tready`` never falls, and the engine accepts an event every 504 cycles.
+``s_axis_trk_tready`` is registered. While an event is open it is high. Between events it is high when the engine runs, a track buffer is free and fewer than three release timers are in use. It rises again within two cycles of a word leaving. It is low while the core reset is active and for the cycles that the reset synchronizer adds.
+
+Legal traffic can leave three words pending between events for a short while (three last beats within 960 cycles), so ``tready`` may be low then. The next legal first beat comes at least 1,131 cycles after the oldest of those last beats, which is after its word has left. With legal traffic and the engine running, every beat is therefore accepted in the cycle it is offered, and the engine accepts an event every 504 cycles.
 
 A stop (``CONTROL.run`` cleared) takes effect at the next event boundary, so an open event always completes.
 
