@@ -34,6 +34,7 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SCAN AND CLK PORTS
+# The tester takes 40 percent of the shift period outside the block.
 set outside [at_mean_arrival clk]
 set clk_inputs [get_ports {
   scan_en scan_mode scan_in[*]

@@ -15,6 +15,20 @@ sdc = ["constraints/dvf_func.sdc"]
 name = "shift"
 sdc = ["constraints/dvf_shift.sdc"]
 
+# A neighbouring correlator block drives every input through a mid-size buffer,
+# and every output sees a few gate inputs over a short abutted wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# In shift mode the tester takes 40 percent of the 4 ns period outside the block.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
 # The kit's models are empty or OR each write into the old word.
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,0 +1,115 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# SETTINGS
+# Every tool runs on exactly eight threads, so that runs repeat.
+override THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+DESIGN_JSON ?= design.json
+DIE_SIDE ?=
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if not f.startswith("macros/")))' 2>/dev/null)
+SDC_FUNC := constraints/dvf_func.sdc
+ORFS_WORK := $(abspath $(BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/dvf/base
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can lift
+# its ban on SDF* and ICG* and add DFFHQx4, which has no scan twin.
+ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+  "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*" \
+  "VERILOG_FILES=$(abspath $(RTL_FILES))"
+
+OPENROAD := BUILD=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) DIE_SIDE=$(DIE_SIDE) \
+  /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: all synth floorplan pdn scan place check-floorplan check-floorplan-demo \
+  kit-models sim model clean FORCE
+all: place
+
+# STAMPS
+# A stage reruns when the hash of its inputs changes, never on file dates alone.
+# The stamp file is rewritten only when that hash differs.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum >$@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.inputs: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none" >&2; exit 1; }
+	$(call stamp,$(RTL_FILES) flow/config.mk $(SDC_FUNC),$(FLOW_HOME) $(THREADS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(ORFS_MAKE) clean_synth >/dev/null
+	$(ORFS_MAKE) $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tail -n 3
+	cp $(ORFS_WORK)/logs/asap7/dvf/base/1_2_yosys.log $(BUILD)/synth.log
+	cp $(ORFS_WORK)/reports/asap7/dvf/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	checks/vt_mix.sh $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# PHYSICAL STAGES
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/place.odb
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v FORCE
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl $(SDC_FUNC),$(DIE_SIDE))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl >$(BUILD)/floorplan.log 2>&1 || { tail -n 20 $(BUILD)/floorplan.log; exit 1; }
+	@grep -E '^(Die side|Elapsed)' $(BUILD)/floorplan.log
+
+$(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl $(SDC_FUNC),)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl >$(BUILD)/pdn.log 2>&1 || { tail -n 20 $(BUILD)/pdn.log; exit 1; }
+	@grep -E '^Elapsed|PSM-0040' $(BUILD)/pdn.log
+
+$(BUILD)/scan.inputs: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl,)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.inputs
+	$(OPENROAD) flow/scan_swap.tcl >$(BUILD)/scan.log 2>&1 || { tail -n 20 $(BUILD)/scan.log; exit 1; }
+	@grep -E '^(Swapped|Elapsed)' $(BUILD)/scan.log
+
+$(BUILD)/place.inputs: $(BUILD)/scan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/place.tcl $(SDC_FUNC),)
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(OPENROAD) flow/place.tcl >$(BUILD)/place.log 2>&1 || { tail -n 20 $(BUILD)/place.log; exit 1; }
+	@grep -E '^(worst slack|tns|Design area|Vt mix|Elapsed)' $(BUILD)/place.log
+
+# CHECKS
+check-floorplan: $(BUILD)/place.odb
+	BUILD=$(BUILD) openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
+
+# Shows that the check fails on a copy of the placed database with one pin moved.
+check-floorplan-demo: $(BUILD)/place.odb
+	BUILD=$(BUILD) checks/floorplan_check_demo.sh
+
+# SIMULATION
+# The bench and the reference model are wired in here. Until then both targets fail.
+SIM_FILES ?=
+MODEL_ARGS ?=
+
+kit-models: $(BUILD)/kit/kit_cells_verilator.v
+
+$(BUILD)/kit/kit_cells_verilator.v: flow/kit_models.sh
+	FLOW_HOME=$(FLOW_HOME) flow/kit_models.sh $(@D)
+
+sim:
+	@echo "sim: no bench is wired into the Makefile yet" >&2; exit 1
+
+model:
+	@echo "model: the reference model is not wired into the Makefile yet" >&2; exit 1
+
+clean:
+	rm -rf $(BUILD)

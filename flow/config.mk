@@ -1,0 +1,25 @@
+DVF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAMS = fakeram7_128x64 fakeram_256x128 fakeram7_256x32
+
+# DESIGN
+export DESIGN_NAME = dvf
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(error VERILOG_FILES is empty: run synthesis from the top Makefile)
+export SDC_FILE = $(DVF_ROOT)/constraints/dvf_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_REPEATABLE_BUILD = 1
+
+# LIBRARIES
+# The SRAMs have only a typical view, which serves every corner.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_LEF)/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_LIB)/$(sram).lib)
+
+# SYNTHESIS
+# The stock adder map and synth's own ABC pass leave paths too slow for 891 ps at SS.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 891
