@@ -14,7 +14,9 @@ export SYNTH_REPEATABLE_BUILD = 1
 # LIBRARIES
 # The SRAMs have only a typical view, which serves every corner.
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT SLVT
+# SLVT is left to timing repair: with it in the map, the hierarchical netlist
+# held 30.7% SLVT cells, over the 25% limit.
+export ASAP7_USE_VT = LVT RVT
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_LEF)/$(sram).lef)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_LIB)/$(sram).lib)
 
@@ -22,4 +24,10 @@ export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_LIB)/$(sram).lib)
 # The stock adder map and synth's own ABC pass leave paths too slow for 891 ps at SS.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# Each module is mapped on its own. Flat ABC relaxed every adder of the lane
+# toward one global delay target: 83,711 cells at -81 ps before placement,
+# against 100,227 cells at +118 ps with the hierarchy kept.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 891

@@ -21,6 +21,10 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 repair_design
 
+# TIMING REPAIR
+# Setup only: hold is repaired after the clock tree, against real latencies.
+repair_timing -setup -repair_tns 100
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
