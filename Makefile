@@ -25,7 +25,7 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD := BUILD=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) DIE_SIDE=$(DIE_SIDE) \
   /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place check-floorplan check-floorplan-demo \
+.PHONY: all synth floorplan pdn scan place check-floorplan check-floorplan-demo place-image \
   kit-models sim model clean FORCE
 all: place
 
@@ -94,6 +94,19 @@ check-floorplan: $(BUILD)/place.odb
 # Shows that the check fails on a copy of the placed database with one pin moved.
 check-floorplan-demo: $(BUILD)/place.odb
 	BUILD=$(BUILD) checks/floorplan_check_demo.sh
+
+# PICTURE
+# The placed die with cell outlines and macros, without the power grid.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,fakeram7_128x64 fakeram_256x128 fakeram7_256x32,$(PLATFORM_LEF)/$(sram).lef)
+
+place-image: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(BUILD)/place.odb flow/write_def.tcl flow/place_image.py
+	BUILD=$(BUILD) openroad -no_init -threads $(THREADS) -exit flow/write_def.tcl >$(BUILD)/place_def.log 2>&1
+	klayout -zz -rd def_file=$(BUILD)/place.def -rd "lef_files=$(IMAGE_LEFS)" -rd image=$@ -r flow/place_image.py
 
 # SIMULATION
 # The bench and the reference model are wired in here. Until then both targets fail.

@@ -1,0 +1,2 @@
+read_db $::env(BUILD)/place.odb
+write_def $::env(BUILD)/place.def
