@@ -29,6 +29,23 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 
+# SUPPLIES
+# Repair added cells after the grid was built, so their supply pins are joined
+# here, and the stage stops if any supply pin is still open.
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are not connected"
+}
+
 # REPORTS
 estimate_parasitics -placement
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
