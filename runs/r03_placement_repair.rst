@@ -30,6 +30,13 @@ The worst path after repair runs from the lane's vertex register through the buf
            840.94   data required time
             -4.47   slack (VIOLATED)
 
+Checks on this database
+-----------------------
+
+- ``make check-floorplan``: ``FLOORPLAN CHECK PASS`` (utilization 52.09%, keep-out, pin sides, macro orientation, layers).
+- ``signoff run signoff/dvf.toml --early build/flow/place.odb``: ``SIGNOFF PARTIAL`` with lock, placement (taps), constrained (19 items), exceptions (3) and sdc (21) passing, 33,816 timed endpoints.
+- A count of open supply pins found 13,102 on the repair buffers, which this run's placement script did not join. The placement stage now runs ``global_connect`` and stops on any open supply pin; a scratch session on this database went from 13,102 to 0.
+
 Diagnosis
 ---------
 
