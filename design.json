@@ -79,6 +79,7 @@
       "+test=config",
       "+test=clusters",
       "+test=wrap_reload",
+      "+test=vertices",
       "+test=reset_core +seed=1",
       "+test=reset_axil +seed=2",
       "+test=reset_both +seed=3",

@@ -16,6 +16,8 @@ module dvf_tb;
   localparam int CORE_GRACE = 3;
   localparam int AXIL_GRACE = 8;
 
+  localparam int RELEASE_AXIL_EDGES = 6;   // rising axil_clk edges from a reset release to the first transfer taken
+
   // CASE FILES
   localparam int BEAT_CAPACITY   = 8192;
   localparam int WORD_CAPACITY   = 1024;
@@ -1594,6 +1596,12 @@ module dvf_tb;
     write_register(Z0_WINDOW, 32'd64);
   endtask
 
+  // Clk edges from a reset release to the edge that takes a waiting transfer. The release
+  // comes a quarter period after a clk edge, and axil_clk rose on that edge when phase is 0.
+  function automatic int release_edges(int phase);
+    return 2 * RELEASE_AXIL_EDGES - (phase == 0 ? 0 : 1);
+  endfunction
+
   // A transfer offered while a reset is held waits for the release.
   task automatic access_across_reset(bit core, bit axil, int phase);
     logic [31:0] value;
@@ -1617,8 +1625,57 @@ module dvf_tb;
     join
     if (!completed || response != OKAY) miss("write held across a reset did not complete");
     else if (last_write_take <= released) miss("write taken while a reset was active");
+    else if (last_write_take - released != release_edges(phase))
+      miss($sformatf("write held across a reset taken %0d clk edges after the release, expected %0d (rst_n %0d axil_rst_n %0d phase %0d)",
+                     last_write_take - released, release_edges(phase), core, axil, phase));
     expect_register(Z0_WINDOW, value, "write held across a reset");
     write_register(Z0_WINDOW, 32'd64);
+  endtask
+
+  // With scan_mode set both resets bypass their synchronizers. The AXI4-Lite port and the
+  // registered tready must then be held from the second clk edge after a reset pin falls.
+  task automatic scan_reset(bit core, bit axil);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    int          released;
+    write_register(CONTROL, 32'd1);
+    wait_status(RUNNING, 1'b1, 100, "STATUS.running before a reset in scan mode");
+    axil_align();
+    scan_mode = 1'b1;
+    steps(4);
+    if (!seen_tready) miss("s_axis_trk_tready low in scan mode with the engine running");
+    if (core) rst_n = 1'b0;
+    if (axil) axil_rst_n = 1'b0;
+    fork
+      axil_read(Z0_WINDOW, data, response, completed, 0, 1'b1);
+      begin
+        for (int count = 0; count < 24; count++) begin
+          step();
+          if (count > 0 && core && seen_tready) miss("s_axis_trk_tready high during rst_n in scan mode");
+          if (count > 0 && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid))
+            miss($sformatf("AXI4-Lite active %0d edges into a reset in scan mode (rst_n %b axil_rst_n %b)", count + 1,
+                           rst_n, axil_rst_n));
+        end
+        rst_n      = 1'b1;
+        axil_rst_n = 1'b1;
+        released   = edge_count;
+      end
+    join
+    if (!completed || response != OKAY || data != 32'd64)
+      miss($sformatf("read held across a reset in scan mode: %0d %0d %08h", completed, response, data));
+    else if (last_read_take <= released)
+      miss("read taken while a reset was active in scan mode");
+    if (core) begin
+      if (!axil) wait_tready("release of rst_n in scan mode");
+      clear_totals();
+      foreach (CORE_REGISTERS[i]) expect_register(CORE_REGISTERS[i], reset_value(CORE_REGISTERS[i]), "after rst_n in scan mode");
+    end
+    steps(8);
+    scan_mode = 1'b0;
+    if (axil) expect_register(CONTROL, 32'd0, "CONTROL after axil_rst_n in scan mode");
+    write_register(CONTROL, 32'd0);
+    wait_status(DRAINED, 1'b1, 100, "STATUS.drained after a reset in scan mode");
   endtask
 
   task automatic test_axil();
@@ -1634,6 +1691,9 @@ module dvf_tb;
         end
         access_across_reset(kind != 1, kind != 0, phase);
       end
+    scan_reset(1'b1, 1'b0);
+    scan_reset(1'b0, 1'b1);
+    scan_reset(1'b1, 1'b1);
     check_trees_kept("after the resets");
     foreach (CONFIG_REGISTERS[i]) expect_register(CONFIG_REGISTERS[i], reset_value(CONFIG_REGISTERS[i]), "at the end");
   endtask
@@ -1696,6 +1756,16 @@ module dvf_tb;
     wait (test_started);
     if (test_name == "wrap_reload") begin
       test_wrap_reload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "vertices") begin
+      test_case("handoff");
+      test_case("selection");
+      test_case("vertices");
       test_finished = 1'b1;
     end
   end
@@ -1790,7 +1860,7 @@ module dvf_tb;
                      response, data));
 
     if (!(test_name inside {"workload", "worstcase", "breach", "sorter", "config", "clusters", "wrap_reload",
-                            "reset_core", "reset_both", "reset_axil", "axil"}))
+                            "vertices", "reset_core", "reset_both", "reset_axil", "axil"}))
       miss($sformatf("unknown test %s", test_name));
     else begin
       test_started = 1'b1;

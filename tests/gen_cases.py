@@ -319,6 +319,66 @@ class Case:
         self.event(first, tdatas)
 
 
+
+# EXACT-VALUE TREES
+# Each target slot gets three trees. In each, the path 0, 2, 5, 12 tests two features
+# from both sides of the expected value, and only the exact values reach the bonus leaf 25.
+# A one-unit change in any feature of the target slot then costs it the bonus and the best slot.
+EXACT_FEATURES = (5, 4, 0, 1, 2, 3)
+
+
+def exact_tree(rng, features, first, second, bonus):
+    path = {0: (first, features[first] - 1), 2: (first, features[first]),
+            5: (second, features[second] - 1), 12: (second, features[second])}
+    words = []
+    for node in range(31):
+        if node < 15:
+            feature = rng.choice(EXACT_FEATURES)
+            feature, threshold = path.get(node, (feature, features[feature] + rng.randint(-2, 2)))
+            words.append((feature << 16) | model.to_unsigned(threshold, 16))
+        elif node == 25:
+            words.append(model.to_unsigned(bonus, 16))
+        else:
+            words.append(model.to_unsigned(rng.randint(-60, 60), 16))
+    return words + [0]
+
+
+def exact_trees(rng, targets):
+    trees = []
+    for features in targets:
+        for index in range(0, len(EXACT_FEATURES), 2):
+            trees += exact_tree(rng, features, EXACT_FEATURES[index], EXACT_FEATURES[index + 1],
+                                rng.randint(1500, 2500))
+    assert len(trees) <= model.BANKS * model.BANK_WORDS, len(targets)
+    while len(trees) < model.BANKS * model.BANK_WORDS:
+        trees += [model.to_unsigned(rng.randint(-60, 60), 16) if node >= 15 else
+                  (rng.randrange(6) << 16) | model.to_unsigned(rng.randint(-300, 300), 16)
+                  for node in range(31)] + [0]
+    return trees
+
+
+def check_exact(events, targets, trees):
+    """Every unit step of a feature of each target slot changes that event's word."""
+    for index, slot in targets:
+        result = events[index]["result"]
+        threshold = events[index]["config"].score_threshold
+        expected = model.score_event(trees, result["slots"], threshold)
+        assert expected[1] == slot, (index, slot, expected[1])
+        for feature in EXACT_FEATURES:
+            for delta in (-1, 1):
+                slots = [list(features) if features else None for features in result["slots"]]
+                slots[slot][feature] += delta
+                changed = model.score_event(trees, slots, threshold)
+                assert changed[1:3] != expected[1:3], (index, slot, feature, delta)
+
+
+def lane_vertices(case, tdatas, config):
+    survivors = [model.convert_track(tdata) for tdata in tdatas if model.track_passes(tdata, config.cuts)]
+    register_file = model.sort_survivors(survivors)
+    return [model.lane(register_file[i], register_file[j])
+            for i, j in model.enumerate_pairs(register_file, config.z0_window)]
+
+
 def pair_counts(events):
     return [len(event["result"]["pairs"]) if event["result"] else None for event in events]
 
@@ -585,6 +645,131 @@ def gen_clusters():
     return events
 
 
+def exact_case(case, targets, trees_seed_rng):
+    """Replace the case's trees with exact-value trees for (event, slot) targets and finish it."""
+    events = case.run()
+    features = [events[index]["result"]["slots"][slot] for index, slot in targets]
+    case.trees = exact_trees(trees_seed_rng, features)
+    events = case.finish()
+    check_exact(events, targets, case.trees)
+    return events
+
+
+def gen_handoff():
+    # short events right behind a busy one reach the clusterer just after its end of event
+    case = Case("handoff", 1313, vertex_dz=4095)
+    rng = case.rng
+    case.resync()
+    window = case.registers[model.Z0_WINDOW]
+    source = case.vertices[0]
+
+    def passing(count):
+        return [model.pack_track(**vertex_track(rng, source, case.cuts)) for _ in range(count)]
+
+    def apart():
+        while True:
+            tdatas = [model.pack_track(**vertex_track(rng, vertex, case.cuts))
+                      for vertex in rng.sample(case.vertices, 2)]
+            z0 = [model.unpack_record(model.convert_track(tdata))["z0"] for tdata in tdatas]
+            if abs(z0[0] - z0[1]) > window:
+                return tdatas
+
+    def near(count):
+        while True:
+            tdatas = passing(count)
+            z0 = [model.unpack_record(model.convert_track(tdata))["z0"] for tdata in tdatas]
+            if max(z0) - min(z0) <= window:
+                return tdatas
+
+    followers = [[], passing(1), near(2), [failing_track(rng, source, case.cuts, "valid")] * 3,
+                 near(3), apart(), near(2), [], near(4)]
+    first = 504
+    for index, tdatas in enumerate(followers):
+        case.worst_event(first, 128)
+        first += 504
+        if index % 3 == 2:
+            case.worst_event(first, 32)
+            first += 504
+        case.event(first, tdatas)
+        first += 504
+    case.event(first, [])
+    case.event(first + 504, near(2))
+    case.tune_threshold()
+    events = case.finish()
+    return events
+
+
+def gen_selection():
+    case = Case("selection", 1212, cuts=(0, 15, 16384), z0_window=2047, vertex_dz=10,
+                cluster_xy=8, cluster_z=10)
+    rng = case.rng
+    case.resync()
+    first = 504
+    for count in (5, 6, 7, 5, 6, 8, 10, 12, 14, 16):
+        sources = []
+        while len(sources) < count:
+            vertex = random_vertex(rng, radius=(30, 250), z=300)
+            if all(abs(vertex[0] - x) + abs(vertex[1] - y) + abs(vertex[2] - z) > 40
+                   for x, y, z in sources):
+                sources.append(vertex)
+        tracks = [rng.choice((2, 2, 3, 3, 4)) for _ in sources]
+        while sum(tracks) > 32:
+            tracks[tracks.index(max(tracks))] -= 1
+        tdatas = []
+        for vertex, number in zip(sources, tracks):
+            slope = rng.randint(-60, 60)
+            tdatas += [model.pack_track(**vertex_track(rng, vertex, case.cuts, radius_range=(400, 3000),
+                                                       slope_range=(slope - 20, slope + 20)))
+                       for _ in range(number)]
+        rng.shuffle(tdatas)
+        case.event(first, tdatas)
+        first += 504
+    events = case.run()
+    preference = (4, 5, 3, 4, 2, 5, 1, 4, 0, 5)
+    targets = []
+    for index, event in enumerate(events):
+        if event["result"]:
+            valid = [slot for slot, features in enumerate(event["result"]["slots"]) if features]
+            wanted = preference[len(targets) % len(preference)]
+            targets.append((index, wanted if wanted in valid else valid[-1]))
+    return exact_case(case, targets, rng)
+
+
+def gen_vertices():
+    # one wide cluster per event, so that its dzsum adds up the dz of every accepted vertex
+    case = Case("vertices", 1111, cuts=(0, 15, 16384), z0_window=2047, vertex_dz=4095,
+                cluster_xy=4095, cluster_z=4095)
+    rng = case.rng
+    case.resync()
+    config = model.Config(case.registers)
+    first = 504
+    for index in range(10):
+        sources = [random_vertex(rng, radius=(20, 250), z=250) for _ in range(rng.randint(2, 4))]
+        tdatas = [model.pack_track(**vertex_track(rng, rng.choice(sources), case.cuts,
+                                                  radius_range=(250, 3000),
+                                                  slope=rng.choice((-1, 1)) * rng.randint(40, 110)))
+                  for _ in range(32)]
+
+        # largest VERTEX_DZ that keeps dzsum clear of its 32,767 clamp
+        limit = 0
+        total = 0
+        values = sorted(vertex[5] for vertex in lane_vertices(case, tdatas, config) if vertex[0])
+        for value in sorted(set(values)):
+            total += value * values.count(value)
+            if total > 32000:
+                break
+            limit = value
+        if index == 0:
+            case.registers[model.VERTEX_DZ] = limit
+        else:
+            case.timed_writes.append((first - 200, model.VERTEX_DZ, limit))
+        case.event(first, tdatas)
+        first += 504
+    case.tune_threshold()
+    targets = [(index, 0) for index in range(1, 11)]
+    return exact_case(case, targets, rng)
+
+
 # UNIT VECTORS
 def random_record(rng):
     return rng.getrandbits(56)
@@ -729,6 +914,9 @@ def main():
     gen_wrap()
     gen_reload()
     gen_clusters()
+    gen_handoff()
+    gen_selection()
+    gen_vertices()
 
 
 if __name__ == "__main__":
