@@ -35,7 +35,7 @@ Checks on this database
 
 - ``make check-floorplan``: ``FLOORPLAN CHECK PASS`` (utilization 52.09%, keep-out, pin sides, macro orientation, layers).
 - ``signoff run signoff/dvf.toml --early build/flow/place.odb``: ``SIGNOFF PARTIAL`` with lock, placement (taps), constrained (19 items), exceptions (3) and sdc (21) passing, 33,816 timed endpoints.
-- A count of open supply pins found 13,102 on the repair buffers, which this run's placement script did not join. The placement stage now runs ``global_connect`` and stops on any open supply pin; a scratch session on this database went from 13,102 to 0.
+- A count of open supply pins found 13,102 on the repair buffers, which this run's placement script did not join. The placement stage now runs ``global_connect`` and stops on any open supply pin; a scratch session on this database went from 13,102 to 0. The placement stage of commit ``14dc668``, with that fix, was run again on the same floorplan at eight threads and gave the same WNS, TNS, area and Vt counts, and the floorplan check passed on it.
 
 Diagnosis
 ---------
