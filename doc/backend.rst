@@ -1,0 +1,90 @@
+Chocorua-DVF back end
+=====================
+
+The back end takes the placed block from global placement to GDS. Each stage is an OpenROAD script in ``flow/`` that loads the previous stage's database from the build folder and writes its own. All of them read the liberty files and corners through ``flow/setup.tcl`` and take the build folder and the SDC from ``BUILD`` and ``SDC``, as the front half does. ``flow/backend.mk`` runs them with four threads and reruns a stage only when the content of one of its inputs changes.
+
+Stages
+------
+
+==========  ===================  ===================  ==============================================================
+target      script               reads                writes
+==========  ===================  ===================  ==============================================================
+``scan``    ``scan_stitch.tcl``  ``place.odb``        ``scan_stitch.odb``, ``scan_chains.tsv``
+``cts``     ``cts.tcl``          ``scan_stitch.odb``  ``cts.odb``
+``route``   ``route.tcl``        ``cts.odb``          ``route.odb``, ``route.spef``
+``eco``     ``eco.tcl``          ``route.odb``        ``eco.odb``
+``finish``  ``finish.tcl``       ``eco.odb``          ``final.odb``, ``.def``, ``.v``, ``.gds``, ``.spef``, ``.png``
+==========  ===================  ===================  ==============================================================
+
+Scan chains
+-----------
+
+The front half has already swapped every plain flop for its SDFH twin and tied its scan enable to ``scan_en``. We stitch the chains after placement, so that each one is short:
+
+- every scan flop is traced back to its clock port through buffers and clock gates, so ``clk`` and its gated branches form one clock and ``axil_clk`` another,
+- each clock gets at least one chain, and each further chain of the eight goes to the clock whose chains are longest, so lengths within a clock differ by at most one,
+- the flops of one clock are ordered along a Hilbert curve over the core and cut into equal slices,
+- the flops behind one clock gate stay together in that order, because a link between two branches of the tree shifts across their skew and needs hold buffers,
+- chains are matched to the scan port pairs west to east, and each scan input gets a buffer beside its pin,
+- the kit flops with a clear stay out of the chains, and no chain ends on one of the two plain stages behind them.
+
+Keeping the clock-gate branches together cut the hold buffers of the clock tree stage from 9,589 to 2,219 on the first full netlist, for 7% more placed wire length.
+
+SDFHx1 has only QN, so a chain of odd length shows its input inverted at ``scan_out``. The stage writes the order of every chain to ``scan_chains.tsv``, which the scan checks read:
+
+==========  ===================================================
+column      content
+==========  ===================================================
+chain       chain index, also the index of its scan port pair
+clock       clock port of every flop in the chain
+position    0 at ``scan_in``, counting towards ``scan_out``
+instance    flop instance, as the database names it
+==========  ===================================================
+
+Clock tree
+----------
+
+Both clocks enter at the middle of the south edge. The tree uses BUFx12 throughout and BUFx24 at the roots, with clock wires estimated on M5 (19 ohm/um) rather than at the platform's average of 51 ohm/um. The tree builder would put the SRAMs on a macro tree of their own that runs ahead of the registers, so their clock pins are taken off before the tree is built. Each SRAM then gets a BUFx12 beside the leaf buffer nearest to its pin, fed from that leaf's input net, so that it is clocked with the registers.
+
+``axil_clk`` is ``clk`` divided by two ahead of the block and is timed with it, but each clock gets a tree of its own. The ``axil_clk`` tree drives a few hundred registers and comes out far earlier (173 ps against 395 ps at SS on the first full netlist), so BUFx12 stages go in at its root until its mean arrival at SS is within half a stage (12 ps) of ``clk``'s. That took 11 stages there, and cut the worst hold miss before repair from 200 ps to 82 ps.
+
+Once the tree is built, the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the mean clock arrival. Setup is repaired first, then hold with a margin of 10 ps over the SDC's 8 ps uncertainty. Hold is judged at both corners and binds at FF. The scan controls stay live in the flow, so shift paths get hold repair too.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The global router reserves 45% of M2, 30% of M3 and 20% of M4 to M7, because M2 loses most of its tracks to pin access. Timing is repaired again on global routes. The kit's technology LEF has no antenna rules, so antenna repair normally does nothing. Fill and decap cells of all three flavours go in before detailed routing, so the router sees every cell that the GDS will hold.
+
+The route stage extracts the routed database after writing it (extraction changes the wiring in memory) and keeps the SPEF for the ECO.
+
+ECO
+---
+
+The ECO stage reads the route SPEF for both corners. If setup and hold are met it passes the database on unchanged. Otherwise it removes the fill, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose pins, cells or places changed loses its wiring before the incremental global route, and detailed routing then rebuilds it.
+
+Outputs
+-------
+
+The finish stage writes the database, the DEF, the SDC and the netlist (fill, decap and tap cells left out), then streams the GDS with KLayout and the platform's layer map. The technology file that lists the LEFs is written beside the DEF, because KLayout resolves the LEF paths from the DEF's folder and drops the vias with only a warning when it cannot find them. The SRAM abstracts have no layout, so their cells stay empty in the GDS. A picture of the metal layers is saved as ``final.png``.
+
+Checks
+------
+
+``make checks`` runs every check on the final layout. A check that cannot run (a missing file, an unread line, an empty design) fails. ``make checks-demo`` runs each one on a broken copy and on a missing input, and fails unless every one of those runs fails.
+
+================  =================================================================  ===============================================
+check             rule                                                               broken copy
+================  =================================================================  ===============================================
+``flop_fanout``   no flop output drives more than 32 sinks                           40 buffers on one flop's output
+``vt_mix``        SLVT at most 25% of the cells (fill, decap and taps left out)      every RVT cell swapped to SLVT
+``clock_report``  at each corner, every port register within 5% of the period        four buffers in front of one trigger-word
+                  (at least 30 ps) of its clock's mean arrival                       register's clock pin
+``layers``        no signal wire, via or pin above M7                                an M8 wire on ``scan_en``
+``scan_chains``   every scan flop in exactly one chain, each chain on one clock      two neighbours swapped in the list, chain 0
+                  and linked from ``scan_in`` to ``scan_out``, the synchronizer       removed
+                  stages at no chain's end, the flops with a clear in none
+``scan_shift``    a pseudo-random pattern shifts through every chain of the final    one scan input tied low in the netlist
+                  netlist with the chain's length and polarity
+================  =================================================================  ===============================================
+
+``clock_report`` also prints each clock's mean insertion delay and skew over all registers and over the port registers. ``scan_shift`` builds its cell models with Yosys from the kit's typical Liberty into the build folder, adds the clock gates that Yosys cannot read, and runs the netlist under Verilator with both clock ports toggling together, ``scan_en`` and ``scan_mode`` high.

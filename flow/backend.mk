@@ -1,0 +1,98 @@
+# Run from the project root, like the rest of the flow. Stage databases keep
+# the root Makefile's spelling of $(BUILD), so make sees one target per file.
+BACKEND_DIR ?= $(or $(BUILD),build/flow)
+BACKEND_SDC ?= $(or $(SDC_FUNC),constraints/dvf_func.sdc)
+BACKEND_THREADS := 4
+BACKEND_OPENROAD = BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) \
+  /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -no_init -threads $(BACKEND_THREADS) -exit
+
+# STAGE INPUTS
+# A stage reruns when the content of its inputs changes, not their dates. Each
+# .inputs file holds their hashes and is rewritten only when one differs, so
+# its date moves only then.
+backend_common = flow/setup.tcl $(BACKEND_SDC)
+scan_stitch_inputs = $(BACKEND_DIR)/place.odb flow/scan_stitch.tcl $(backend_common)
+cts_inputs = $(BACKEND_DIR)/scan_stitch.odb flow/cts.tcl $(backend_common)
+route_inputs = $(BACKEND_DIR)/cts.odb flow/route.tcl $(backend_common)
+eco_inputs = $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef flow/eco.tcl $(backend_common)
+finish_inputs = $(BACKEND_DIR)/eco.odb flow/finish.tcl flow/layout_image.py $(backend_common)
+
+.PHONY: backend-force
+backend-force:
+
+backend_stages = scan_stitch cts route eco finish
+$(foreach stage,$(backend_stages),$(BACKEND_DIR)/$(stage).inputs): $(BACKEND_DIR)/%.inputs: backend-force
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) | cut -d ' ' -f 1 >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(BACKEND_DIR)/scan_stitch.inputs: $(scan_stitch_inputs)
+$(BACKEND_DIR)/cts.inputs: $(cts_inputs)
+$(BACKEND_DIR)/route.inputs: $(route_inputs)
+$(BACKEND_DIR)/eco.inputs: $(eco_inputs)
+$(BACKEND_DIR)/finish.inputs: $(finish_inputs)
+
+# STAGES
+backend_run = $(BACKEND_OPENROAD) flow/$(1).tcl >$(BACKEND_DIR)/$(1).log 2>&1 \
+  || { tail -n 20 $(BACKEND_DIR)/$(1).log; exit 1; }
+
+$(BACKEND_DIR)/scan_stitch.odb $(BACKEND_DIR)/scan_chains.tsv &: $(BACKEND_DIR)/scan_stitch.inputs
+	$(call backend_run,scan_stitch)
+	@grep -E '^(Chain|Elapsed)' $(BACKEND_DIR)/scan_stitch.log
+
+$(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
+	$(call backend_run,cts)
+	@grep -E '^(worst slack|tns|Elapsed)' $(BACKEND_DIR)/cts.log
+
+$(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef &: $(BACKEND_DIR)/route.inputs
+	$(call backend_run,route)
+	@grep -E 'Number of violations|^(worst slack|tns|Elapsed)' $(BACKEND_DIR)/route.log | tail -n 6
+
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
+	$(call backend_run,eco)
+	@grep -E '^(Routed design|No violations|Setup|Elapsed)' $(BACKEND_DIR)/eco.log
+
+$(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.gds \
+  $(BACKEND_DIR)/final.spef &: $(BACKEND_DIR)/finish.inputs
+	$(call backend_run,finish)
+	@grep -E '^(Wrote|worst slack|Elapsed)' $(BACKEND_DIR)/finish.log
+
+.PHONY: scan cts route eco finish
+scan: $(BACKEND_DIR)/scan_stitch.odb
+cts: $(BACKEND_DIR)/cts.odb
+route: $(BACKEND_DIR)/route.odb
+eco: $(BACKEND_DIR)/eco.odb
+finish: $(BACKEND_DIR)/final.odb
+
+# CHECKS
+# Every check runs on the final layout, and each one fails when it cannot run.
+backend_check = BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) DB=$(BACKEND_DIR)/final.odb \
+  SPEF=$(BACKEND_DIR)/final.spef CHAINS=$(BACKEND_DIR)/scan_chains.tsv \
+  openroad -no_init -threads $(BACKEND_THREADS) -exit checks/$(1).tcl
+
+.PHONY: checks check-flop-fanout check-vt-mix check-clock-report check-layers check-scan-chains \
+  check-scan-shift checks-demo
+checks: check-flop-fanout check-vt-mix check-clock-report check-layers check-scan-chains check-scan-shift
+
+check-flop-fanout: $(BACKEND_DIR)/final.odb
+	$(call backend_check,flop_fanout)
+
+check-vt-mix: $(BACKEND_DIR)/final.odb
+	$(call backend_check,vt_mix)
+
+check-clock-report: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef
+	$(call backend_check,clock_report)
+
+check-layers: $(BACKEND_DIR)/final.odb
+	$(call backend_check,layers)
+
+check-scan-chains: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/scan_chains.tsv
+	$(call backend_check,scan_chains)
+
+check-scan-shift: $(BACKEND_DIR)/final.v $(BACKEND_DIR)/scan_chains.tsv
+	checks/scan_shift.sh $(BACKEND_DIR)/final.v $(BACKEND_DIR)/scan_chains.tsv $(BACKEND_DIR)/checks/scan_shift
+
+# Each check is shown to fail on a broken copy of the final layout and on a
+# missing input.
+checks-demo: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef $(BACKEND_DIR)/final.v $(BACKEND_DIR)/scan_chains.tsv
+	BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) checks/demo_failures.sh $(BACKEND_DIR) $(BACKEND_DIR)/checks/demo

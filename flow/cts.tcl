@@ -1,0 +1,174 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/scan_stitch.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+
+# Clock nets are routed on M4 to M7, so they are estimated with M5 rather
+# than the platform's 51 ohm/um average.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own that runs
+# ahead of the registers. Their clock pins are taken off here and hung on the
+# register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "[$inst getName]/[[$iterm getMTerm] getName] has no clock" }
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Disconnected [llength $sram_clock_pins] SRAM clock pins"
+
+# CLOCK TREE
+# Both clocks enter at the middle of the south edge and reach registers and
+# SRAMs across the whole die, so the trunk uses strong buffers: BUFx12 through
+# the tree and BUFx24 at the root.
+clock_tree_synthesis \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets its own buffer beside the leaf buffer of its clock that is
+# nearest to its pin, fed from the same net, so its clock arrives with the
+# registers'. The buffer stands at the leaf and drives the wire to the pin.
+proc leaf_buffers {block root_net_name} {
+  set leaves {}
+  set nets [list [$block findNet $root_net_name]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        set drives_registers 1
+        continue
+      }
+      if {[string match BUF* [$master getName]] && ![string match clkbuf_sram_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+    if {$drives_registers} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
+      }
+    }
+  }
+  return $leaves
+}
+
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root_name
+  set sram [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_buffers $block $root_name] {
+    lassign [[$leaf findITerm Y] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no leaf buffer of $root_name for [$sram getName]" }
+
+  set feed [[$best findITerm A] getNet]
+  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: clock from %s, leaf %s at %.1f um" [$sram getName] $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK BALANCE
+# axil_clk is clk divided by two ahead of the block, and the two are timed
+# together. Each gets a tree of its own, and the small axil_clk tree comes out
+# far earlier, so its root takes buffers until its mean arrival at the slow
+# corner is within half a buffer (about 12 ps) of clk's. mean_clock_arrival
+# comes with the SDC's helpers.
+set ::clock_tree_built 1
+set axil_pin [[$block findBTerm axil_clk] getBBox]
+set core [$block getCoreArea]
+set balance_location [list \
+  [expr {min(max([$axil_pin xMin], [$core xMin]), [$core xMax]) / double($dbu)}] \
+  [expr {min(max([$axil_pin yMin], [$core yMin]), [$core yMax]) / double($dbu)}]]
+set balance_buffers 0
+while {[mean_clock_arrival clk ss] - [mean_clock_arrival axil_clk ss] > 12.5} {
+  if {$balance_buffers == 40} { error "axil_clk is still ahead of clk after 40 buffers" }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets axil_clk] -location $balance_location \
+    -buffer_name clkbuf_balance_axil -net_name clknet_balance_axil
+  estimate_parasitics -placement
+  incr balance_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+foreach scene {ss ff} {
+  puts [format "Mean arrival at %s: clk %.1f ps, axil_clk %.1f ps after %d balance buffers" $scene \
+    [mean_clock_arrival clk $scene] [mean_clock_arrival axil_clk $scene] $balance_buffers]
+}
+
+# POST-TREE TIMING
+# Port budgets now count from the mean arrival at the registers.
+source $sdc_file
+
+puts "Before repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# Hold is repaired with 10 ps over the SDC's 8 ps uncertainty, because the
+# extracted layout reads fast-corner hold up to 20 ps worse than this estimate.
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_cts
+foreach scene {ss ff} {
+  puts "Clock skew and latency at $scene:"
+  report_clock_skew -setup -scenes $scene
+  report_clock_skew -hold -scenes $scene
+  report_clock_latency -scenes $scene
+}
+report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance fanout}
+report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew capacitance fanout}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+
+write_db $build/cts.odb
