@@ -8,7 +8,7 @@ The picture is the placed database of run r03.
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench against the reference model, and the flow reaches global and detailed placement. The clock tree, routing, GDS and the full sign-off run are not done yet, so every target below that needs a routed layout is still open. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL passes its bench against the reference model, and the flow reaches global and detailed placement. The bench catches 23 of 30 drawn mutants over all modules, short of the 26 needed, and 19 of 20 in control logic. The clock tree, routing, GDS and the full sign-off run are not done yet, so every target below that needs a routed layout is still open. Scripts for those stages are in `flow/` and `checks/` but have not run on the real design to the end. Open items are listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
