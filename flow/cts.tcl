@@ -115,7 +115,7 @@ estimate_parasitics -placement
 # together. Each gets a tree of its own, and the small axil_clk tree comes out
 # far earlier, so its root takes buffers until its mean arrival at the slow
 # corner is within half a buffer (about 12 ps) of clk's. mean_clock_arrival
-# comes with the SDC's helpers.
+# is defined by the port-budget procedures that the SDC sources.
 set ::clock_tree_built 1
 set axil_pin [[$block findBTerm axil_clk] getBBox]
 set core [$block getCoreArea]

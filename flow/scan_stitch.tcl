@@ -238,7 +238,6 @@ foreach chain $chains {
 set chain_order [lmap item [lsort -integer -index 0 $chain_order] { lindex $item 1 }]
 
 # STITCHING
-set buffer_master [[ord::get_db] findMaster $port_buffer]
 set tie_removed 0
 set port_of_chain {}
 foreach number $chain_order index [lrange $port_order 0 [expr {[llength $chains] - 1}]] {
@@ -282,15 +281,20 @@ foreach number $chain_order index [lrange $port_order 0 [expr {[llength $chains]
   set buffer_input [$port_driver findITerm A]
   set tie_net [$buffer_input getNet]
   if {$tie_net ne "NULL"} {
-    foreach iterm [$tie_net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        incr tie_removed
-      }
-    }
     $buffer_input disconnect
-    if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} { odb::dbNet_destroy $tie_net }
+    set loads [lmap iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else continue
+    }]
+    if {![llength $loads] && ![llength [$tie_net getBTerms]]} {
+      foreach iterm [$tie_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+          incr tie_removed
+        }
+      }
+      odb::dbNet_destroy $tie_net
+    }
   }
   set last_net [[$last findITerm QN] getNet]
   if {$last_net eq "NULL"} {
