@@ -25,7 +25,7 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD := BUILD=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) DIE_SIDE=$(DIE_SIDE) \
   /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan place check-floorplan check-floorplan-demo place-image \
+.PHONY: all synth floorplan pdn scan scan-stitch cts route eco finish place signoff xcheck xcheck-demo check-floorplan-final check-floorplan check-floorplan-demo place-image \
   kit-models sim model clean FORCE
 all: place
 
@@ -87,9 +87,39 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) flow/place.tcl >$(BUILD)/place.log 2>&1 || { tail -n 20 $(BUILD)/place.log; exit 1; }
 	@grep -E '^(worst slack|tns|Design area|Vt mix|Elapsed)' $(BUILD)/place.log
 
+# LATER STAGES AND THEIR CHECKS
+include flow/backend.mk
+
 # CHECKS
 check-floorplan: $(BUILD)/place.odb
 	BUILD=$(BUILD) openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
+
+check-floorplan-final: $(BUILD)/final.odb
+	ODB=$(BUILD)/final.odb openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
+
+xcheck:
+	FLOW_HOME=$(FLOW_HOME) tb/run_xcheck.sh
+
+# Shows that the four-state check fails when an unknown reaches a control output.
+xcheck-demo:
+	@if FLOW_HOME=$(FLOW_HOME) tb/run_xcheck.sh +inject_x >build/xcheck-demo.log 2>&1; then \
+	  echo "xcheck-demo: the check passed with an injected unknown" >&2; exit 1; \
+	else \
+	  echo "xcheck-demo: the check failed on the injected unknown as it should"; \
+	fi
+
+# SIGN-OFF
+# Every own check runs even when an earlier one fails, and sign-off runs last
+# on the routed layout. The target fails if any of them fails.
+own_checks = checks checks-demo check-floorplan-final check-floorplan-demo xcheck xcheck-demo
+signoff: $(BUILD)/final.gds views
+	@failed=""; \
+	for target in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run signoff/dvf.toml -D build=$(BUILD) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; \
+	echo "Own checks and sign-off passed"
 
 # Shows that the check fails on a copy of the placed database with one pin moved.
 check-floorplan-demo: $(BUILD)/place.odb

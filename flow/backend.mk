@@ -2,7 +2,7 @@
 # the root Makefile's spelling of $(BUILD), so make sees one target per file.
 BACKEND_DIR ?= $(or $(BUILD),build/flow)
 BACKEND_SDC ?= $(or $(SDC_FUNC),constraints/dvf_func.sdc)
-BACKEND_THREADS := 4
+BACKEND_THREADS := $(THREADS)
 BACKEND_OPENROAD = BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) \
   /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -no_init -threads $(BACKEND_THREADS) -exit
 
@@ -33,7 +33,7 @@ $(BACKEND_DIR)/eco.inputs: $(eco_inputs)
 $(BACKEND_DIR)/finish.inputs: $(finish_inputs)
 
 # STAGES
-backend_run = $(BACKEND_OPENROAD) flow/$(1).tcl >$(BACKEND_DIR)/$(1).log 2>&1 \
+backend_run = $(BACKEND_OPENROAD) flow/$(or $(2),$(1)).tcl >$(BACKEND_DIR)/$(1).log 2>&1 \
   || { tail -n 20 $(BACKEND_DIR)/$(1).log; exit 1; }
 
 $(BACKEND_DIR)/scan_stitch.odb $(BACKEND_DIR)/scan_chains.tsv &: $(BACKEND_DIR)/scan_stitch.inputs
@@ -57,8 +57,7 @@ $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def $(BACKE
 	$(call backend_run,finish)
 	@grep -E '^(Wrote|worst slack|Elapsed)' $(BACKEND_DIR)/finish.log
 
-.PHONY: scan cts route eco finish
-scan: $(BACKEND_DIR)/scan_stitch.odb
+scan-stitch: $(BACKEND_DIR)/scan_stitch.odb
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
 eco: $(BACKEND_DIR)/eco.odb
@@ -96,3 +95,19 @@ check-scan-shift: $(BACKEND_DIR)/final.v $(BACKEND_DIR)/scan_chains.tsv
 # missing input.
 checks-demo: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef $(BACKEND_DIR)/final.v $(BACKEND_DIR)/scan_chains.tsv
 	BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) checks/demo_failures.sh $(BACKEND_DIR) $(BACKEND_DIR)/checks/demo
+
+# VIEWS FOR THE CHIP TOP
+# Abstract LEF and one Liberty view a corner, each corner in its own session.
+views_inputs = $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef flow/views.tcl $(BACKEND_SDC)
+$(BACKEND_DIR)/views.inputs: backend-force $(views_inputs)
+	@sha256sum $(views_inputs) | cut -d ' ' -f 1 >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BACKEND_DIR)/dvf_ss.lib $(BACKEND_DIR)/dvf.lef &: $(BACKEND_DIR)/views.inputs
+	VIEW_CORNER=ss $(call backend_run,views_ss,views)
+
+$(BACKEND_DIR)/dvf_ff.lib: $(BACKEND_DIR)/views.inputs
+	VIEW_CORNER=ff $(call backend_run,views_ff,views)
+
+.PHONY: views
+views: $(BACKEND_DIR)/dvf_ss.lib $(BACKEND_DIR)/dvf_ff.lib $(BACKEND_DIR)/dvf.lef

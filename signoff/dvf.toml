@@ -2,10 +2,13 @@ include = "signoff/dvf.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
