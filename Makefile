@@ -111,13 +111,14 @@ xcheck-demo:
 # SIGN-OFF
 # Every own check runs even when an earlier one fails, and sign-off runs last
 # on the routed layout. The target fails if any of them fails.
+SIGNOFF_ARGS ?=
 own_checks = checks checks-demo check-floorplan-final check-floorplan-demo xcheck xcheck-demo
 signoff: $(BUILD)/final.gds views
 	@failed=""; \
 	for target in $(own_checks); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	signoff run signoff/dvf.toml -D build=$(BUILD) || failed="$$failed signoff"; \
+	signoff run signoff/dvf.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; \
 	echo "Own checks and sign-off passed"
 

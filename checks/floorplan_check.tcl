@@ -28,10 +28,14 @@ set utilization_target 54.0
 set utilization_tolerance 2.0   ;# placement repair adds buffers
 set keepout_side 24.0
 set top_signal_layer M7
+set frozen_die_side 191.16      ;# derived at RTL freeze, the outline chip integration plans with
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
 if {[$die dx] != [$die dy]} { fail "die is [um [$die dx]] x [um [$die dy]] um, not square" }
+if {[$die dx] != round($frozen_die_side * $dbu) || [$die xMin] != 0 || [$die yMin] != 0} {
+  fail "die is [um [$die dx]] um wide from ([um [$die xMin]], [um [$die yMin]]), not the frozen $frozen_die_side um from the origin"
+}
 
 # UTILIZATION
 # Cells, taps and macros over the core, as sign-off counts it.

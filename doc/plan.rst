@@ -379,6 +379,30 @@ Floorplan
 
 The die is square and its side is fixed at RTL freeze from 54% utilization (cells, taps and macros over the core). A 24 x 24 um keep-out on M1 to M7 at the northeast corner holds the die's process and thermal monitor. Data flows west to east.
 
+The side is derived from the synthesized netlist, with each flop counted at the area of its scan twin and 4% added for the buffers of placement repair. The taps took 0.4% of the core in a trial floorplan, and the core keeps a margin of 2.16 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cell area with scan twins
+     - 14,503 um²
+   * - the same plus 4%
+     - 15,083 um²
+   * - macro area (seven SRAMs)
+     - 3,531 um²
+   * - core side, sqrt(area / (0.54 - 0.004))
+     - 186.35 um
+   * - die side, core plus margins, rounded up to 1.08 um
+     - 191.16 um
+   * - core side as built
+     - 186.84 um
+   * - die area
+     - 36,542 um²
+
+The outline is frozen at 191.16 x 191.16 um, and the floorplan check fails on any other die.
+
 .. code-block:: text
 
    +------------------------------------------------------------+--------+
