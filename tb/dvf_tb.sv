@@ -1766,6 +1766,7 @@ module dvf_tb;
       test_case("handoff");
       test_case("selection");
       test_case("vertices");
+      test_case("limits");
       test_finished = 1'b1;
     end
   end

@@ -343,11 +343,12 @@ def exact_tree(rng, features, first, second, bonus):
     return words + [0]
 
 
-def exact_trees(rng, targets):
+def exact_trees(rng, targets, checked=None):
     trees = []
-    for features in targets:
-        for index in range(0, len(EXACT_FEATURES), 2):
-            trees += exact_tree(rng, features, EXACT_FEATURES[index], EXACT_FEATURES[index + 1],
+    for number, features in enumerate(targets):
+        pairs = checked[number] if checked else EXACT_FEATURES
+        for index in range(0, len(pairs), 2):
+            trees += exact_tree(rng, features, pairs[index], pairs[index + 1],
                                 rng.randint(1500, 2500))
     assert len(trees) <= model.BANKS * model.BANK_WORDS, len(targets)
     while len(trees) < model.BANKS * model.BANK_WORDS:
@@ -357,14 +358,14 @@ def exact_trees(rng, targets):
     return trees
 
 
-def check_exact(events, targets, trees):
+def check_exact(events, targets, trees, checked=None):
     """Every unit step of a feature of each target slot changes that event's word."""
-    for index, slot in targets:
+    for number, (index, slot) in enumerate(targets):
         result = events[index]["result"]
         threshold = events[index]["config"].score_threshold
         expected = model.score_event(trees, result["slots"], threshold)
         assert expected[1] == slot, (index, slot, expected[1])
-        for feature in EXACT_FEATURES:
+        for feature in checked[number] if checked else EXACT_FEATURES:
             for delta in (-1, 1):
                 slots = [list(features) if features else None for features in result["slots"]]
                 slots[slot][feature] += delta
@@ -645,13 +646,13 @@ def gen_clusters():
     return events
 
 
-def exact_case(case, targets, trees_seed_rng):
+def exact_case(case, targets, trees_seed_rng, checked=None):
     """Replace the case's trees with exact-value trees for (event, slot) targets and finish it."""
     events = case.run()
     features = [events[index]["result"]["slots"][slot] for index, slot in targets]
-    case.trees = exact_trees(trees_seed_rng, features)
+    case.trees = exact_trees(trees_seed_rng, features, checked)
     events = case.finish()
-    check_exact(events, targets, case.trees)
+    check_exact(events, targets, case.trees, checked)
     return events
 
 
@@ -768,6 +769,137 @@ def gen_vertices():
     case.tune_threshold()
     targets = [(index, 0) for index in range(1, 11)]
     return exact_case(case, targets, rng)
+
+
+# ROOT STEPS
+# A root that is one off changes a vertex only where y*y*m lies close to 2^44, and random
+# pairs almost never land there. The limits case therefore takes every m that ingress can
+# reach within 2^17 of such a step, for any trial root.
+def centre_table():
+    """Every circle centre that ingress can produce, with one table index and distance for it."""
+    table = {}
+    for k in range(256):
+        sine = model.SIN[k]
+        cosine = model.SIN[(k + 64) % 256]
+        for rho in range(-5119, 5120):
+            centre = (model.sat((-(rho * sine)) >> 11, 12), model.sat((rho * cosine) >> 11, 12))
+            if centre not in table:
+                table[centre] = (k, rho)
+    return table
+
+
+def normalized(d2):
+    m = max(d2, 1)
+    while m < 1 << 24:
+        m <<= 2
+    return m
+
+
+def root_steps(margin):
+    """d2 values whose m puts y*y*m within margin of 2^44 for a trial root y, nearest first."""
+    steps = {}
+    for root in range(513, 1024):
+        for shift in range(13):
+            below = (1 << (44 - 2 * shift)) // (root * root)
+            for d2 in (below, below + 1):
+                m = d2 << (2 * shift)
+                distance = abs(root * root * m - (1 << 44))
+                if (1 << 24) <= m < (1 << 26) and 0 < d2 <= 2 * 4095 * 4095 and distance < margin:
+                    steps[d2] = min(distance, steps.get(d2, distance))
+    return [d2 for _, d2 in sorted((distance, d2) for d2, distance in steps.items())]
+
+
+def step_centres(table, margin):
+    """One pair of reachable centres for each distinct m next to a root step."""
+    corner = sorted(centre for centre in table if centre[0] == -2048 and centre[1] < -1900)
+    found = {}
+    for d2 in root_steps(margin):
+        m = normalized(d2)
+        if m in found:
+            continue
+        for dx in range(math.isqrt(max(0, d2 - 4095 * 4095)), math.isqrt(d2) + 1):
+            dy = math.isqrt(d2 - dx * dx)
+            if dy * dy != d2 - dx * dx:
+                continue
+            for step in ((dx, dy), (dy, dx)):
+                for anchor in corner:
+                    partner = (anchor[0] + step[0], anchor[1] + step[1])
+                    if partner in table:
+                        found[m] = (anchor, partner)
+                        break
+                if m in found:
+                    break
+            if m in found:
+                break
+    return list(found.values())
+
+
+def centre_track(rng, table, centre, z0, slope):
+    k, rho = table[centre]
+    while True:
+        target = max(65, abs(rho) + rng.randint(-800, 800))
+        magnitude = rng.randint(1, 256) if target >= 4088 else (1 << 20) // target
+        radius = 4095 if magnitude <= 256 else (1 << 20) // magnitude
+        charge = rho < 0
+        offset = (-radius if charge else radius) - rho
+        if -1024 <= offset <= 1023:
+            break
+    tdata = model.pack_track(valid=1, rinv=-magnitude if charge else magnitude,
+                             phi0=k * 16 + rng.randrange(16), tanl=slope * 256 + rng.randrange(256),
+                             z0=2 * z0 + rng.randrange(2), d0=4 * offset + rng.randrange(4),
+                             chi2rphi=rng.randint(0, 15), chi2rz=rng.randint(0, 15),
+                             quality=rng.randint(0, 7), reserved=rng.getrandbits(16))
+    record = model.unpack_record(model.convert_track(tdata))
+    assert (record["xc"], record["yc"]) == centre, (centre, record)
+    return tdata
+
+
+def gen_limits():
+    # pairs next to a step of the reciprocal root, then wide clusters whose dz sum clamps
+    case = Case("limits", 1414, cuts=(0, 15, 16384), z0_window=2047, vertex_dz=4095,
+                cluster_xy=4095, cluster_z=4095)
+    rng = case.rng
+    case.resync()
+    table = centre_table()
+    first = 504
+    for anchor, partner in step_centres(table, 1 << 17):
+        z0 = rng.randint(-900, 700)
+        case.event(first, [centre_track(rng, table, anchor, z0, rng.randint(-40, 40)),
+                           centre_track(rng, table, partner, z0 + rng.randint(1, 200),
+                                        rng.randint(-40, 40))])
+        first += 504
+    steps = len(case.kinds) - 1
+
+    for _ in range(2):
+        sources = [random_vertex(rng, radius=(20, 150), z=300) for _ in range(3)]
+        tdatas = [model.pack_track(**vertex_track(rng, rng.choice(sources), case.cuts,
+                                                  radius_range=(400, 3000), slope_range=(-110, 110)))
+                  for _ in range(32)]
+        case.event(first, tdatas)
+        first += 504
+    case.tune_threshold()
+
+    targets = [(index, 0) for index in range(1, steps + 3)]
+    checked = [(0, 1)] * steps + [(5, 4)] * 2
+    assert len(targets) <= model.BANKS * model.BANK_TREES, len(targets)
+    events = exact_case(case, targets, rng, checked)
+
+    # x and y carry the whole root, so a wider move of either must change the word as well
+    for index in range(1, steps + 1):
+        result = events[index]["result"]
+        assert len(result["pairs"]) == 1 and result["vertices"][0][0] == 1, index
+        threshold = events[index]["config"].score_threshold
+        expected = model.score_event(case.trees, result["slots"], threshold)
+        for dx in range(-8, 9):
+            for dy in range(-8, 9):
+                if dx or dy:
+                    slots = [list(features) if features else None for features in result["slots"]]
+                    slots[0][0] += dx
+                    slots[0][1] += dy
+                    assert model.score_event(case.trees, slots, threshold)[2] != expected[2], (index, dx, dy)
+    for index in range(steps + 1, steps + 3):
+        assert events[index]["result"]["slots"][0][5] == 32767, index
+    return events
 
 
 # UNIT VECTORS
@@ -917,6 +1049,7 @@ def main():
     gen_handoff()
     gen_selection()
     gen_vertices()
+    gen_limits()
 
 
 if __name__ == "__main__":
