@@ -2,6 +2,9 @@ include = "signoff/dvf.limits.toml"
 design = "design.json"
 patience = 3
 
+# axil_clk is clk divided by two at the chip top, so the two keep a fixed phase.
+related_clocks = [["axil_clk", "clk"]]
+
 [vars]
 build = "build/flow"
 
@@ -45,6 +48,22 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axis_trk_tdata[16]", "s_axis_trk_tdata[17]", "s_axis_trk_tdata[18]", "s_axis_trk_tdata[19]", "s_axis_trk_tdata[28]", "s_axis_trk_tdata[29]", "s_axis_trk_tdata[30]", "s_axis_trk_tdata[31]", "s_axis_trk_tdata[32]", "s_axis_trk_tdata[33]", "s_axis_trk_tdata[34]", "s_axis_trk_tdata[35]", "s_axis_trk_tdata[44]", "s_axis_trk_tdata[56]", "s_axis_trk_tdata[57]", "s_axis_trk_tdata[80]", "s_axis_trk_tdata[81]", "s_axis_trk_tdata[82]", "s_axis_trk_tdata[83]", "s_axis_trk_tdata[84]", "s_axis_trk_tdata[85]", "s_axis_trk_tdata[86]", "s_axis_trk_tdata[87]", "s_axis_trk_tdata[88]", "s_axis_trk_tdata[89]", "s_axis_trk_tdata[90]", "s_axis_trk_tdata[91]", "s_axis_trk_tdata[92]", "s_axis_trk_tdata[93]", "s_axis_trk_tdata[94]", "s_axis_trk_tdata[95]"]
+reason = "the track record keeps phi0[11:4], tanl[15:8], z0[11:1] and d0[12:2], and bits 95:80 of the track word are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the port answers only OKAY and SLVERR, whose low bit is 0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
@@ -62,3 +81,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are added after synthesis, and scan_out is tied low in the RTL"
+
+[[coverage.exclude]]
+module = "dvf_axil_regs"
+text = ["default: begin"]
+reason = "The transfer state never takes its two unused codes, and a configuration write is only decoded at the addresses that the case statement lists."
+
+[[coverage.exclude]]
+module = "dvf_clusterer"
+text = ["count_sum[9] ? 9'd511"]
+reason = "An event has at most 496 pairs, so a cluster count stops at 496 and never reaches the clamp at 511."
