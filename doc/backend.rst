@@ -1,20 +1,23 @@
 Chocorua-DVF back end
 =====================
 
-The back end takes the placed block from global placement to GDS. Each stage is an OpenROAD script in ``flow/`` that loads the previous stage's database from the build folder and writes its own. All of them read the liberty files and corners through ``flow/setup.tcl`` and take the build folder and the SDC from ``BUILD`` and ``SDC``, as the front half does. ``flow/backend.mk`` runs them with four threads and reruns a stage only when the content of one of its inputs changes.
+The back end takes the placed block from global placement to GDS. Each stage is an OpenROAD script in ``flow/`` that loads the previous stage's database from the build folder and writes its own. All of them read the liberty files and corners through ``flow/setup.tcl`` and take the build folder and the SDC from ``BUILD`` and ``SDC``, as the front half does. The main Makefile includes ``flow/backend.mk``, which runs them with the flow's eight threads and reruns a stage only when the content of one of its inputs changes.
 
 Stages
 ------
 
-==========  ===================  ===================  ==============================================================
-target      script               reads                writes
-==========  ===================  ===================  ==============================================================
-``scan``    ``scan_stitch.tcl``  ``place.odb``        ``scan_stitch.odb``, ``scan_chains.tsv``
-``cts``     ``cts.tcl``          ``scan_stitch.odb``  ``cts.odb``
-``route``   ``route.tcl``        ``cts.odb``          ``route.odb``, ``route.spef``
-``eco``     ``eco.tcl``          ``route.odb``        ``eco.odb``
-``finish``  ``finish.tcl``       ``eco.odb``          ``final.odb``, ``.def``, ``.v``, ``.gds``, ``.spef``, ``.png``
-==========  ===================  ===================  ==============================================================
+===============  ===================  =============================  ==============================================================
+target           script               reads                          writes
+===============  ===================  =============================  ==============================================================
+``scan-stitch``  ``scan_stitch.tcl``  ``place.odb``                  ``scan_stitch.odb``, ``scan_chains.tsv``
+``cts``          ``cts.tcl``          ``scan_stitch.odb``            ``cts.odb``
+``route``        ``route.tcl``        ``cts.odb``                    ``route.odb``, ``route.spef``
+``eco``          ``eco.tcl``          ``route.odb``                  ``eco.odb``
+``finish``       ``finish.tcl``       ``eco.odb``                    ``final.odb``, ``.def``, ``.v``, ``.gds``, ``.spef``, ``.png``
+``views``        ``views.tcl``        ``final.odb``, ``final.spef``  ``dvf.lef``, ``dvf_ss.lib``, ``dvf_ff.lib``
+===============  ===================  =============================  ==============================================================
+
+The views stage writes the abstract LEF and one Liberty view a corner for the chip top, each corner in an OpenROAD session of its own, because with both corners loaded the fast view takes the slow corner's clock-to-output delays. The views are written from a copy of the SDC without the input driving cell, which ``write_timing_model`` would otherwise fold into every arc.
 
 Scan chains
 -----------

@@ -326,7 +326,7 @@ score sum and word                                4       906
 
 A quiet event behind a busy one waits at the tree input register instead, and still finishes earlier. We fix the latency at 960, which leaves 54 cycles over the worst case and is within the 1,000-cycle budget. The trigger output keeps three release timers, because with legal traffic at most three events lie between their last beat and their word (960 / 377 is under 3). A result that is not ready at its release time is a design fault, checked by an assertion.
 
-Each unit is busy at most 500 cycles an event, and events start at least 504 cycles apart, so no unit falls more than one event behind. An event that waited for the enumeration of a busy one can reach the clusterer one cycle after it, so two end-of-event vertices may arrive back to back, and the clusterer takes a vertex in the cycle after an end of event. The next event with vertices closes at least 754 cycles after the busy one, which is over 250 cycles after the busy event's end-of-event vertex. By then the busy event's table has gone from the hand-off copy into the tree input register and the waiting table into the copy, so the clusterer is free when the lane delivers. An assertion checks that a vertex never meets a closed table.
+Each unit is busy at most 500 cycles an event, and events start at least 504 cycles apart, so no unit falls more than one event behind. An event that waited for the enumeration of a busy one can reach the clusterer one cycle after it, so two end-of-event vertices may arrive back to back, and the clusterer takes a vertex in the cycle after an end of event. At one lane that second vertex is always an end-of-event vertex, because the enumerator's wait and lead cycles and the queue's two-slot words keep a vertex with a pair at least two cycles behind. A vertex with a pair right behind an end of event needs two lanes. The next event with vertices closes at least 754 cycles after the busy one, which is over 250 cycles after the busy event's end-of-event vertex. By then the busy event's table has gone from the hand-off copy into the tree input register and the waiting table into the copy, so the clusterer is free when the lane delivers. An assertion checks that a vertex never meets a closed table.
 
 Configuration
 -------------

@@ -26,7 +26,7 @@ The design is **not signed off**. The RTL passes its bench against the reference
 
 ## Test command
 
-    signoff run signoff/dvf.toml --only lock,design,bench,mutants
+    signoff run signoff/dvf.toml --only lock,design,bench,coverage,mutants
 
 `.ci/run` runs it, then the flow through placement (`make place`), the floorplan check (`make check-floorplan`) and the early sign-off of the placed database (`signoff run signoff/dvf.toml --early build/flow/place.odb`).
 
