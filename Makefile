@@ -43,7 +43,7 @@ synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.inputs: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none" >&2; exit 1; }
-	$(call stamp,$(RTL_FILES) flow/config.mk $(SDC_FUNC),$(FLOW_HOME) $(THREADS))
+	$(call stamp,$(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl $(SDC_FUNC),$(FLOW_HOME) $(THREADS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(ORFS_MAKE) clean_synth >/dev/null

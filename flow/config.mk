@@ -31,3 +31,7 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 891
+
+# The netlist keeps the RTL's register names and registers, so that the sign-off
+# rtl check can pair every flip-flop with its RTL register (see the script).
+export SYNTH_CANONICALIZE_TCL = $(DVF_ROOT)/flow/synth_canonicalize.tcl
