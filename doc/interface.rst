@@ -6,36 +6,36 @@ The engine has a track stream in, a trigger word out, an AXI4-Lite register port
 Ports
 -----
 
-================================  =====  =====  ========  ==============================================
-port                              dir    width  clock     edge and use
-================================  =====  =====  ========  ==============================================
-``clk``                           in     1      --        south, core clock, 891 ps
-``rst_n``                         in     1      async     south, core reset, active low
-``axil_clk``                      in     1      --        south, ``clk`` divided by two, synchronous
-``axil_rst_n``                    in     1      async     south, register reset, active low
-``s_axis_trk_tvalid``             in     1      ``clk``   west, a beat is offered
-``s_axis_trk_tready``             out    1      ``clk``   west, registered
-``s_axis_trk_tdata``              in     96     ``clk``   west, track word
-``s_axis_trk_tlast``              in     1      ``clk``   west, last beat of an event
-``trig_valid``                    out    1      ``clk``   east, one cycle per trigger word
-``trig_data``                     out    64     ``clk``   east, trigger word, valid with ``trig_valid``
-``s_axil_awvalid/awready``        in/out 1      ``axil``  south
-``s_axil_awaddr``                 in     13     ``axil``  south, byte address
-``s_axil_wvalid/wready``          in/out 1      ``axil``  south
-``s_axil_wdata``                  in     32     ``axil``  south
-``s_axil_wstrb``                  in     4      ``axil``  south
-``s_axil_bvalid/bready``          out/in 1      ``axil``  south
-``s_axil_bresp``                  out    2      ``axil``  south, OKAY (0) or SLVERR (2)
-``s_axil_arvalid/arready``        in/out 1      ``axil``  south
-``s_axil_araddr``                 in     13     ``axil``  south, byte address
-``s_axil_rvalid/rready``          out/in 1      ``axil``  south
-``s_axil_rdata``                  out    32     ``axil``  south
-``s_axil_rresp``                  out    2      ``axil``  south, OKAY (0) or SLVERR (2)
-``scan_en``                       in     1      --        south, shift enable, 0 in function
-``scan_mode``                     in     1      --        south, test mode, 0 in function
-``scan_in``                       in     8      --        south, chain inputs
-``scan_out``                      out    8      --        south, chain outputs, 0 before stitching
-================================  =====  =====  ========  ==============================================
+==========================  ======  =====  ========  =============================================
+port                        dir     width  clock     edge and use
+==========================  ======  =====  ========  =============================================
+``clk``                     in      1      --        south, core clock, 891 ps
+``rst_n``                   in      1      async     south, core reset, active low
+``axil_clk``                in      1      --        south, ``clk`` divided by two, synchronous
+``axil_rst_n``              in      1      async     south, register reset, active low
+``s_axis_trk_tvalid``       in      1      ``clk``   west, a beat is offered
+``s_axis_trk_tready``       out     1      ``clk``   west, registered
+``s_axis_trk_tdata``        in      96     ``clk``   west, track word
+``s_axis_trk_tlast``        in      1      ``clk``   west, last beat of an event
+``trig_valid``              out     1      ``clk``   east, one cycle per trigger word
+``trig_data``               out     64     ``clk``   east, trigger word, valid with ``trig_valid``
+``s_axil_awvalid/awready``  in/out  1      ``axil``  south
+``s_axil_awaddr``           in      13     ``axil``  south, byte address
+``s_axil_wvalid/wready``    in/out  1      ``axil``  south
+``s_axil_wdata``            in      32     ``axil``  south
+``s_axil_wstrb``            in      4      ``axil``  south
+``s_axil_bvalid/bready``    out/in  1      ``axil``  south
+``s_axil_bresp``            out     2      ``axil``  south, OKAY (0) or SLVERR (2)
+``s_axil_arvalid/arready``  in/out  1      ``axil``  south
+``s_axil_araddr``           in      13     ``axil``  south, byte address
+``s_axil_rvalid/rready``    out/in  1      ``axil``  south
+``s_axil_rdata``            out     32     ``axil``  south
+``s_axil_rresp``            out     2      ``axil``  south, OKAY (0) or SLVERR (2)
+``scan_en``                 in      1      --        south, shift enable, 0 in function
+``scan_mode``               in      1      --        south, test mode, 0 in function
+``scan_in``                 in      8      --        south, chain inputs
+``scan_out``                out     8      --        south, chain outputs, 0 before stitching
+==========================  ======  =====  ========  =============================================
 
 Track stream
 ------------
@@ -65,22 +65,22 @@ Register map
 
 Registers are 32 bits. Writes honour ``wstrb`` byte by byte, bits not listed read as zero, and unused addresses below ``0x1000`` read zero and ignore writes, with OKAY.
 
-=========  =====================  ======  ===========  =============================================
-address    name                   access  reset        fields
-=========  =====================  ======  ===========  =============================================
-``0x000``  ``CONTROL``            RW      0            0 ``run``. 1 ``clear``: write 1 to clear the sticky bits, counters and latency range (reads 0)
-``0x004``  ``STATUS``             RO      --           0 ``running``, 1 ``drained``, 2 ``breach`` (sticky), 3 ``overflow`` (sticky)
-``0x008``  ``TRACK_CUT``          RW      ``0x400000F0``  2:0 ``QUALITY_MIN`` (0), 7:4 ``CHI2_MAX`` (15), 30:16 ``RINV_MAX`` (16,384)
-``0x00C``  ``Z0_WINDOW``          RW      64           10:0 ``Z0_WINDOW``
-``0x010``  ``VERTEX_DZ``          RW      4095         11:0 ``VERTEX_DZ``
-``0x014``  ``CLUSTER_WINDOW``     RW      ``0x200040``  11:0 ``CLUSTER_XY`` (64), 27:16 ``CLUSTER_Z`` (32)
-``0x018``  ``SCORE_THRESHOLD``    RW      0            20:0 ``SCORE_THRESHOLD``, signed
-``0x020``  ``EVENT_COUNT``        RO      0            legal events accepted
-``0x024``  ``ERROR_COUNT``        RO      0            events answered with an error word
-``0x028``  ``PAIR_COUNT``         RO      0            pairs that left the pair queue
-``0x02C``  ``LANE_LATENCY``       RO      ``0x00FF``   7:0 shortest, 15:8 longest lane latency measured
-``0x1000`` tree memory            RW      kept         bank ``addr[11:10]``, word ``addr[9:2]``
-=========  =====================  ======  ===========  =============================================
+==========  ===================  ======  ==============  ==============================================================================================
+address     name                 access  reset           fields
+==========  ===================  ======  ==============  ==============================================================================================
+``0x000``   ``CONTROL``          RW      0               0 ``run``. 1 ``clear``: write 1 to clear the sticky bits, counters and latency range (reads 0)
+``0x004``   ``STATUS``           RO      --              0 ``running``, 1 ``drained``, 2 ``breach`` (sticky), 3 ``overflow`` (sticky)
+``0x008``   ``TRACK_CUT``        RW      ``0x400000F0``  2:0 ``QUALITY_MIN`` (0), 7:4 ``CHI2_MAX`` (15), 30:16 ``RINV_MAX`` (16,384)
+``0x00C``   ``Z0_WINDOW``        RW      64              10:0 ``Z0_WINDOW``
+``0x010``   ``VERTEX_DZ``        RW      4095            11:0 ``VERTEX_DZ``
+``0x014``   ``CLUSTER_WINDOW``   RW      ``0x200040``    11:0 ``CLUSTER_XY`` (64), 27:16 ``CLUSTER_Z`` (32)
+``0x018``   ``SCORE_THRESHOLD``  RW      0               20:0 ``SCORE_THRESHOLD``, signed
+``0x020``   ``EVENT_COUNT``      RO      0               legal events accepted
+``0x024``   ``ERROR_COUNT``      RO      0               events answered with an error word
+``0x028``   ``PAIR_COUNT``       RO      0               pairs that left the pair queue
+``0x02C``   ``LANE_LATENCY``     RO      ``0x00FF``      7:0 shortest, 15:8 longest lane latency measured
+``0x1000``  tree                 memory  RW              kept         bank ``addr[11:10]``, word ``addr[9:2]``
+==========  ===================  ======  ==============  ==============================================================================================
 
 ``running`` is 1 while the core accepts new events. ``drained`` is 1 when ``run`` is clear, no event is open and every accepted event's word has left. The counters, the sticky bits and the latency range sit in the core and clear on ``rst_n`` or on ``CONTROL.clear``. The counters wrap at 2^32.
 
@@ -94,17 +94,17 @@ Tree memory is read and written over AXI4-Lite only while ``STATUS.drained`` is 
 Where requests meet
 -------------------
 
-================================================  ==========================================================
-case                                              outcome
-================================================  ==========================================================
-configuration write while an event arrives        the event uses the value latched at its first beat. A write whose response leaves at least 4 ``clk`` cycles before a first beat applies to that event; within those 4 cycles either value may be used
-``run`` cleared during an event                   the event completes, ``tready`` falls after its ``tlast``
-``run`` set while an event's first beat waits     the beat is taken as a first beat
-tree access while not drained                     SLVERR, memory unchanged
-write and read offered together                   write first
-AXI4-Lite during either reset                     not taken, no response
-``rst_n`` during an event                         event lost, no word, next event is resynchronization
-beat 129 of an event, or any beat 128 cycles on   the whole event is discarded with an error word at its ``tlast``
-a first beat with three words pending             waits, ``tready`` rises within two cycles of a word leaving
-``CONTROL.clear`` while a breach occurs           either order, the bit may stay set
-================================================  ==========================================================
+===============================================  =====================================================================================================================================================================================================
+case                                             outcome
+===============================================  =====================================================================================================================================================================================================
+configuration write while an event arrives       the event uses the value latched at its first beat. A write whose response leaves at least 4 ``clk`` cycles before a first beat applies to that event; within those 4 cycles either value may be used
+``run`` cleared during an event                  the event completes, ``tready`` falls after its ``tlast``
+``run`` set while an event's first beat waits    the beat is taken as a first beat
+tree access while not drained                    SLVERR, memory unchanged
+write and read offered together                  write first
+AXI4-Lite during either reset                    not taken, no response
+``rst_n`` during an event                        event lost, no word, next event is resynchronization
+beat 129 of an event, or any beat 128 cycles on  the whole event is discarded with an error word at its ``tlast``
+a first beat with three words pending            waits, ``tready`` rises within two cycles of a word leaving
+``CONTROL.clear`` while a breach occurs          either order, the bit may stay set
+===============================================  =====================================================================================================================================================================================================

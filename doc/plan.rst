@@ -8,23 +8,23 @@ The block is an ASAP7 hard macro at 1.122 GHz (891 ps), about 50,000 cells and s
 Targets
 -------
 
-==================  =========================================================
-item                target
-==================  =========================================================
-core clock          ``clk``, 891 ps (1.122 GHz)
-register clock      ``axil_clk``, 1,782 ps, ``clk`` divided by two, synchronous
-corners             setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
-uncertainty         27 ps setup, 8 ps hold
-modes               ``func`` and ``shift`` (250 MHz on both clock ports)
-port budgets        tracks 356 ps, trigger word 490 ps, AXI4-Lite 800 ps
-event rate          one event every 504 cycles
-lane latency        38 cycles, equal for every pair (limit 40)
-trigger latency     960 cycles after the event's last beat (limit 1,000)
-outline             square, 54% utilization, keep-out 24 x 24 um at the NE corner
-layers              signals up to M7, M8 and M9 for power
-IR drop             3% per rail
-Vt mix              SLVT at most 25% of cells
-==================  =========================================================
+===============  =============================================================
+item             target
+===============  =============================================================
+core clock       ``clk``, 891 ps (1.122 GHz)
+register clock   ``axil_clk``, 1,782 ps, ``clk`` divided by two, synchronous
+corners          setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+uncertainty      27 ps setup, 8 ps hold
+modes            ``func`` and ``shift`` (250 MHz on both clock ports)
+port budgets     tracks 356 ps, trigger word 490 ps, AXI4-Lite 800 ps
+event rate       one event every 504 cycles
+lane latency     38 cycles, equal for every pair (limit 40)
+trigger latency  960 cycles after the event's last beat (limit 1,000)
+outline          square, 54% utilization, keep-out 24 x 24 um at the NE corner
+layers           signals up to M7, M8 and M9 for power
+IR drop          3% per rail
+Vt mix           SLVT at most 25% of cells
+===============  =============================================================
 
 Data flow
 ---------
@@ -57,36 +57,36 @@ Track word
 
 Each beat of the track stream carries one 96-bit track word.
 
-=======  ============  ======  =============================================
-bits     field         type    meaning
-=======  ============  ======  =============================================
-0        ``valid``     bit     the word holds a track
-15:1     ``rinv``      s15     signed curvature, negative for charge minus
-27:16    ``phi0``      u12     azimuth at closest approach, 4096 a turn
-43:28    ``tanl``      s16     tangent of the dip angle
-55:44    ``z0``        s12     longitudinal impact parameter
-68:56    ``d0``        s13     transverse impact parameter
-72:69    ``chi2rphi``  u4      fit quality bin in r-phi
-76:73    ``chi2rz``    u4      fit quality bin in r-z
-79:77    ``quality``   u3      track quality
-95:80    reserved      --      ignored
-=======  ============  ======  =============================================
+=====  ============  ====  ===========================================
+bits   field         type  meaning
+=====  ============  ====  ===========================================
+0      ``valid``     bit   the word holds a track
+15:1   ``rinv``      s15   signed curvature, negative for charge minus
+27:16  ``phi0``      u12   azimuth at closest approach, 4096 a turn
+43:28  ``tanl``      s16   tangent of the dip angle
+55:44  ``z0``        s12   longitudinal impact parameter
+68:56  ``d0``        s13   transverse impact parameter
+72:69  ``chi2rphi``  u4    fit quality bin in r-phi
+76:73  ``chi2rz``    u4    fit quality bin in r-z
+79:77  ``quality``   u3    track quality
+95:80  reserved      --    ignored
+=====  ============  ====  ===========================================
 
 Track record
 ~~~~~~~~~~~~
 
 A track that passes the cuts becomes a 56-bit record. Transverse positions and the radius share one unit (one LSB of the transverse plane).
 
-=======  ===========  ======  ============================================
-bits     field        type    rule
-=======  ===========  ======  ============================================
-11:0     ``xc``       s12     circle centre, x
-23:12    ``yc``       s12     circle centre, y
-35:24    ``radius``   u12     circle radius
-46:36    ``z0``       s11     ``z0 >>> 1``
-54:47    ``tanl``     s8      ``tanl >>> 8``
-55       ``charge``   bit     1 when ``rinv`` is negative
-=======  ===========  ======  ============================================
+=====  ==========  ====  ===========================
+bits   field       type  rule
+=====  ==========  ====  ===========================
+11:0   ``xc``      s12   circle centre, x
+23:12  ``yc``      s12   circle centre, y
+35:24  ``radius``  u12   circle radius
+46:36  ``z0``      s11   ``z0 >>> 1``
+54:47  ``tanl``    s8    ``tanl >>> 8``
+55     ``charge``  bit   1 when ``rinv`` is negative
+=====  ==========  ====  ===========================
 
 Ingress
 -------
@@ -187,25 +187,25 @@ Stage budget
 
 A 12-bit product takes two stages at the slow corner (partial products, then the final add), and the root units make one result bit a stage, two in the narrow first stages of the square root.
 
-=======  =================================================
-stages   work
-=======  =================================================
-1        ``dx``, ``dy``
-2 to 3   ``dx*dx``, ``dy*dy``, ``r1*r1``, ``r2*r2``
-4        ``d2``, ``num``
-5        normalization (``s``, ``m``)
-6 to 15  reciprocal root, 10 bits
-16 to 18 ``ux``, ``uy``, ``a`` (product, then shift by ``s``)
-19 to 20 ``a*a``, ``px``, ``py``, ``side``
-21       ``h2``
-22 to 30 square root, 12 bits in 9 stages
-31 to 32 ``ox``, ``oy``
-33       ``xv``, ``yv``
-34       ``rv``
-35 to 36 ``tanl * rv`` for both tracks
-37       ``z1``, ``z2``
-38       ``zv``, ``dz``, vertex register
-=======  =================================================
+========  ====================================================
+stages    work
+========  ====================================================
+1         ``dx``, ``dy``
+2 to 3    ``dx*dx``, ``dy*dy``, ``r1*r1``, ``r2*r2``
+4         ``d2``, ``num``
+5         normalization (``s``, ``m``)
+6 to 15   reciprocal root, 10 bits
+16 to 18  ``ux``, ``uy``, ``a`` (product, then shift by ``s``)
+19 to 20  ``a*a``, ``px``, ``py``, ``side``
+21        ``h2``
+22 to 30  square root, 12 bits in 9 stages
+31 to 32  ``ox``, ``oy``
+33        ``xv``, ``yv``
+34        ``rv``
+35 to 36  ``tanl * rv`` for both tracks
+37        ``z1``, ``z2``
+38        ``zv``, ``dz``, vertex register
+========  ====================================================
 
 The serial chain leaves no room for extra stages. A vertex also carries the end-of-event flag of its slot, delayed equally.
 
@@ -227,30 +227,30 @@ Selection
 
 Selection orders the open entries by ``count`` descending, equal counts by table index, and takes the first six into slots 0 to 5 of the tree input register. A slot beyond the number of open entries is invalid and all its features are zero. Each slot has eight 16-bit signed features, the third broadcast net, read by all four tree banks:
 
-=========  ===========================
-feature    value
-=========  ===========================
-0          ``x`` (sign-extended)
-1          ``y``
-2          ``z``
-3          ``r``
-4          ``count``
-5          ``dzsum``
-6, 7       zero
-=========  ===========================
+=======  =====================
+feature  value
+=======  =====================
+0        ``x`` (sign-extended)
+1        ``y``
+2        ``z``
+3        ``r``
+4        ``count``
+5        ``dzsum``
+6, 7     zero
+=======  =====================
 
 Boosted trees
 -------------
 
 Thirty-two depth-4 trees sit in four banks of eight, bank ``b`` holding trees ``8b`` to ``8b + 7`` in its own ``fakeram7_256x32``. Tree ``t`` of a bank uses words ``32t`` to ``32t + 30`` in heap order: internal nodes at 0 to 14, leaves at 15 to 30. Word ``32t + 31`` is unused.
 
-=======  ==========================  ======================
-bits     internal node               leaf
-=======  ==========================  ======================
-15:0     threshold, s16              leaf value, s16
-18:16    feature index               ignored
-31:19    ignored                     ignored
-=======  ==========================  ======================
+=====  ==============  ===============
+bits   internal node   leaf
+=====  ==============  ===============
+15:0   threshold, s16  leaf value, s16
+18:16  feature index   ignored
+31:19  ignored         ignored
+=====  ==============  ===============
 
 A walk of one tree for one slot:
 
@@ -267,20 +267,20 @@ Each bank walks its 8 trees for all 6 slots, invalid ones included, 5 reads a wa
 Trigger word
 ------------
 
-=======  ==============  =====================================================
-bits     field           value
-=======  ==============  =====================================================
-20:0     ``score``       best score, s21 (0 with no cluster)
-23:21    ``slot``        best slot (7 with no cluster)
-28:24    ``clusters``    open cluster entries, 0 to 16
-37:29    ``vertices``    accepted vertices, 0 to 496
-43:38    ``tracks``      register file entries, 0 to 32
-44       ``accept``      trigger decision
-45       ``error``       contract breach or resynchronization, no result
-46       ``overflow``    a vertex found no free cluster entry
-47       --              zero
-63:48    ``event``       count of accepted ``tlast`` beats since the core reset
-=======  ==============  =====================================================
+=====  ============  ======================================================
+bits   field         value
+=====  ============  ======================================================
+20:0   ``score``     best score, s21 (0 with no cluster)
+23:21  ``slot``      best slot (7 with no cluster)
+28:24  ``clusters``  open cluster entries, 0 to 16
+37:29  ``vertices``  accepted vertices, 0 to 496
+43:38  ``tracks``    register file entries, 0 to 32
+44     ``accept``    trigger decision
+45     ``error``     contract breach or resynchronization, no result
+46     ``overflow``  a vertex found no free cluster entry
+47     --            zero
+63:48  ``event``     count of accepted ``tlast`` beats since the core reset
+=====  ============  ======================================================
 
 An error word has bit 45 and the event number set and every other bit zero. The first word after a core reset has event number 0.
 
@@ -310,19 +310,19 @@ Latency derivation
 
 The trigger word of every event leaves exactly ``TRIGGER_LATENCY = 960`` cycles after the edge that accepted its ``tlast`` beat. The worst case is a 32-track event with 496 pairs whose last beat comes 408 cycles after that of a 128-beat event with 496 pairs. Cycles are counted from the second event's last beat:
 
-================================================  ======  =======
-step                                              cycles  done by
-================================================  ======  =======
-ingress pipeline and last sort step               10      10
-wait for the previous event's enumeration         93      103
-buffer read latency                               2       105
-fill and enumerate together (pipeline included)   499     604
-pair queue and output register                    4       608
-lane                                              38      646
-clusterer, hand-off and top-six selection         10      656
-trees, 240 reads a bank plus pipeline             246     902
-score sum and word                                4       906
-================================================  ======  =======
+===============================================  ======  =======
+step                                             cycles  done by
+===============================================  ======  =======
+ingress pipeline and last sort step              10      10
+wait for the previous event's enumeration        93      103
+buffer read latency                              2       105
+fill and enumerate together (pipeline included)  499     604
+pair queue and output register                   4       608
+lane                                             38      646
+clusterer, hand-off and top-six selection        10      656
+trees, 240 reads a bank plus pipeline            246     902
+score sum and word                               4       906
+===============================================  ======  =======
 
 A quiet event behind a busy one waits at the tree input register instead, and still finishes earlier. We fix the latency at 960, which leaves 54 cycles over the worst case and is within the 1,000-cycle budget. The trigger output keeps three release timers, because with legal traffic at most three events lie between their last beat and their word (960 / 377 is under 3). A result that is not ready at its release time is a design fault, checked by an assertion.
 
@@ -340,12 +340,12 @@ Clocks and resets
 
 Each reset asserts asynchronously and releases synchronously through ``dvf_reset_sync`` in its own domain: two stages of the kit's flop with a clear, then two plain flops. Every synchronous reset and every clock-gate enable is driven from the last plain flop, so that both edges of the internal reset are synchronous at these loads. ``rst_n`` is also synchronized into ``axil_clk`` for the AXI4-Lite port. ``scan_mode`` bypasses the synchronizers.
 
-==============  ===============================  ========================================================
-reset           minimum length                   effect of this reset alone
-==============  ===============================  ========================================================
-``rst_n``       8 ``clk`` cycles                 clears the core: events in flight are lost without a word, ``tready`` falls, counters and sticky bits clear, the next event is a resynchronization event. Configuration and tree memory are kept. The AXI4-Lite port accepts nothing while it is active.
+==============  =================================  ========================================================================================================================================================================================================================================================================================
+reset           minimum length                     effect of this reset alone
+==============  =================================  ========================================================================================================================================================================================================================================================================================
+``rst_n``       8 ``clk`` cycles                   clears the core: events in flight are lost without a word, ``tready`` falls, counters and sticky bits clear, the next event is a resynchronization event. Configuration and tree memory are kept. The AXI4-Lite port accepts nothing while it is active.
 ``axil_rst_n``  4 ``axil_clk`` cycles (8 ``clk``)  returns configuration to its reset values, so ``run`` clears and the engine stops at the next event boundary. Events in flight finish with their latched configuration. The AXI4-Lite port accepts nothing while it is active, and a transfer in progress is dropped without a response.
-==============  ===============================  ========================================================
+==============  =================================  ========================================================================================================================================================================================================================================================================================
 
 The minimum lengths cover the two release edges of the synchronizer, the two plain stages and one cycle of the slower clock in each domain that sees the reset. Registers of the datapath that carry no state meaning have no reset.
 
@@ -359,13 +359,13 @@ Every flop but the four kit flops of the reset synchronizers is a scan flop, in 
 Memories
 --------
 
-==================  ==========  =====  =============================================
-macro               um          count  use
-==================  ==========  =====  =============================================
-``fakeram7_128x64`` 16.72x21.6  2      track buffers, record and beat index
-``fakeram_256x128`` 16.72x84    1      pair queue, two slots a word
-``fakeram7_256x32`` 8.36x42     4      tree nodes and leaves, one bank each
-==================  ==========  =====  =============================================
+===================  ==========  =====  ====================================
+macro                um          count  use
+===================  ==========  =====  ====================================
+``fakeram7_128x64``  16.72x21.6  2      track buffers, record and beat index
+``fakeram_256x128``  16.72x84    1      pair queue, two slots a word
+``fakeram7_256x32``  8.36x42     4      tree nodes and leaves, one bank each
+===================  ==========  =====  ====================================
 
 All are single-port and clocked by ``clk``. A read returns the old word, and a write replaces the whole word. The kit's behavioural models are stubs or OR each write into the old word, so the project has its own overwrite models (``macros/``). Their views are typical only, 218 ps clock to output and 50 ps setup and hold, so sign-off derates them by 10% and figures that rest on them are estimates.
 

@@ -8,13 +8,13 @@ Scan
 
 Stitching by location after placement gave eight chains, seven on ``clk`` and one on ``axil_clk``. Each chain is cut where its flops change clock gate, so that shift paths stay inside one branch of the tree.
 
-=======  ==========  ======
-chain    clock       flops
-=======  ==========  ======
-0-2, 4-6 ``clk``     2,295
-3        ``axil_clk``  180
-7        ``clk``     2,294
-=======  ==========  ======
+========  ============  =====
+chain     clock         flops
+========  ============  =====
+0-2, 4-6  ``clk``       2,295
+3         ``axil_clk``  180
+7         ``clk``       2,294
+========  ============  =====
 
 Clock tree
 ----------

@@ -8,27 +8,52 @@ The picture is the placed database of run r03.
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench against the reference model, and the flow reaches global and detailed placement. The bench catches 23 of 30 drawn mutants over all modules, short of the 26 needed, and 19 of 20 in control logic. The clock tree, routing, GDS and the full sign-off run are not done yet, so every target below that needs a routed layout is still open. Scripts for those stages are in `flow/` and `checks/` but have not run on the real design to the end. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL passes its bench against the reference model and is frozen (below). The flow has run through scan stitching, the clock tree and global routing on the full design, and detailed routing of that database was still converging when these figures were taken. The GDS and the full sign-off run are not done yet, so every target that needs a routed layout is still open. Open items are listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | -4.5 ps at placement (TNS -0.03 ns), ideal clocks | r03, `ac98946` |
-| hold at FF | met | not measured (no clock tree) | -- |
+| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | -3.6 ps (TNS -0.01 ns) at global route, propagated clocks | r05, `0d49213` |
+| hold at FF, 8 ps uncertainty | met | +10.0 ps at global route | r05, `0d49213` |
 | event interval | one event every 504 cycles | 504 | bench `workload`, `2663ac6` |
 | trigger latency | fixed, at most 1,000 cycles | 960 for every word | bench `workload`, `2663ac6` |
 | lane latency | fixed, at most 40 cycles | 38 for every pair | bench `workload`, `2663ac6` |
 | cells | about 50,000, ceiling 100,000 planned | 100,241 after synthesis (`LANES` = 1; 132,361 at 2) | r03 |
-| utilization | 54% | 52.09% at placement (die 191.16 um, not frozen) | r03 |
-| SLVT share | at most 25% of cells | 0.1% at placement | r03 |
-| flop fanout | at most 32 sinks, routed | not measured (not routed) | -- |
+| utilization | 54% | 52.09% at placement, 54% after the clock tree | r03, r04 |
+| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03 |
+| SLVT share | at most 25% of cells | 1.2% after the clock tree | r04 |
+| flop fanout | at most 32 sinks, routed | 23 after the clock tree (not routed) | r04 |
+| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | `signoff --only coverage`, `90a7538` |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 (open) | `signoff --only mutants`, `90a7538` |
 | IR drop | 3% per rail | not measured | -- |
 | DRC, LVS | clean | not run | -- |
+
+Slack at global route rests on the SRAMs' typical-only views and is an estimate. On the clock-tree database, sign-off's gate simulation passed every run on the synthesized and the tree netlists (24 of 24), and its equivalence, structure and crossings checks passed. Its rtl check failed there because synthesis had renamed and merged registers, and the synthesis settings were changed to keep them (r06). The routed layout that follows will carry that netlist.
+
+## RTL freeze
+
+The RTL is frozen at commit `2663ac6`, the last one that changed `rtl/` or `macros/`. Any later RTL change needs a reason from a report, a review or a failing test, written in its commit. The die side derived from that netlist at 54% utilization is 191.16 um, and the floorplan check fails on any other outline.
 
 ## Test command
 
     signoff run signoff/dvf.toml --only lock,design,bench,coverage,mutants
 
-`.ci/run` runs it, then the flow through placement (`make place`), the floorplan check (`make check-floorplan`) and the early sign-off of the placed database (`signoff run signoff/dvf.toml --early build/flow/place.odb`).
+`.ci/run` runs it, then the four-state check (`tb/run_xcheck.sh`), the flow through placement (`make place`), the floorplan check (`make check-floorplan`) and the early sign-off of the placed database (`signoff run signoff/dvf.toml --early build/flow/place.odb`).
+
+## Sign-off
+
+`make signoff` builds everything from the checkout to GDS and the chip-top views (`make views`: abstract LEF, Liberty at SS and FF), runs the project's own checks and then `signoff run signoff/dvf.toml` with every group in both modes. Only its SIGNOFF PASS signs the block off. The own checks cover what the command does not measure, and each is shown to fail on a broken input:
+
+| check | target | rule |
+|---|---|---|
+| floorplan | `check-floorplan-final` | frozen die, 54 +- 2% utilization, keep-out, pin sides, macro orientation |
+| flop fanout | `check-flop-fanout` | no flop drives more than 32 sinks |
+| Vt mix | `check-vt-mix` | SLVT at most 25% of cells |
+| clock report | `check-clock-report` | skew and insertion delay at the port registers |
+| layers | `check-layers` | signals on M7 at most, M8 and M9 for power |
+| scan chains | `check-scan-chains`, `check-scan-shift` | eight chains, one clock each, no synchronizer at an end, a shift simulation through every chain |
+| four-state reset | `xcheck` | no control output unknown after reset |
+
+`make checks-demo`, `make check-floorplan-demo` and `make xcheck-demo` run the failing cases. The SDC sets no limit on clock-path slew, so there is no per-pin clock slew check.
 
 ## Tools
 
