@@ -38,9 +38,11 @@ iteration  markers     time (min)  CPU time (h)
 2          2,222       42          5.4
 =========  ==========  ==========  ===============
 
+The run was stopped 7 minutes into the fourth pass, with 2,222 markers left, because r06 replaces its netlist. No routed database, GDS or extracted timing came out of it.
+
 Most markers after the first pass were M2 end-of-line keep-out (9,777), M2 and M3 spacing and shorts, where the global router had put most of the wire. After the second pass 921 of the 2,222 were still M2 end-of-line keep-out.
 
 Diagnosis
 ---------
 
-The router spends its time on M2 and M3, which carry 72% of the wire while M5 to M7 carry 9%. The global-route adjustments (45% of M2, 30% of M3 held back) leave the upper layers idle. Raising the M2 and M3 reservations should move wire up and shorten the passes, and the next run tries that at global route before detailed routing starts.
+The router spends its time on M2 and M3, which carry 72% of the wire while M5 to M7 carry 9%. The global-route adjustments (45% of M2, 30% of M3 held back) leave the upper layers idle. Raising the M2 and M3 reservations should move wire up and shorten the passes. That is judged at global route first (r07).

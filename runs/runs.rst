@@ -3,16 +3,16 @@ Runs
 
 Each row is one run of the flow on the full design at ``LANES`` = 1, timed at SS (0.63 V, 100 C) with 5% OCV, 27 ps setup uncertainty and the SRAMs derated by 10%. Slack before the clock tree is with ideal clocks and placement parasitics, and after it with propagated clocks and placement or global-route parasitics. Figures that rest on the SRAMs' typical-only views are estimates.
 
-===  ===========  =============  ========  ========  ==========  ========  ===  ==========  ==================================
-run  commit       stage reached  WNS (ps)  TNS (ns)  hold (ps)   overflow  DRC  area (um2)  record
-===  ===========  =============  ========  ========  ==========  ========  ===  ==========  ==================================
-r00  ``2663ac6``  synthesis      --        --        --          --        --   15,157      ``r00_cell_count.rst``
-r01  ``9223bb6``  placement      -142.3    -4.38     -6.9 (FF)   --        --   16,657      ``r01_flat_placement.rst``
-r02  ``9223bb6``  placement      +38.8     0         --          --        --   18,004      ``r02_hierarchical_placement.rst``
-r03  ``ac98946``  placement      -4.5      -0.03     --          --        --   18,183      ``r03_placement_repair.rst``
-r04  ``0d49213``  clock tree     -22.3     -0.05     +10.0 (FF)  --        --   19,014      ``r04_clock_tree.rst``
-r05  ``0d49213``  global route   -3.6      -0.01     +10.0 (FF)  0         --   --          ``r05_route.rst``
-r06  ``9ff6e69``  placement      +0.6      0         --          --        --   18,260      ``r06_register_names.rst``
-===  ===========  =============  ========  ========  ==========  ========  ===  ==========  ==================================
+===  ===========  =============  ========  ========  ==========  ========  =====  ==========  ==================================
+run  commit       stage reached  WNS (ps)  TNS (ns)  hold (ps)   overflow  DRC    area (um2)  record
+===  ===========  =============  ========  ========  ==========  ========  =====  ==========  ==================================
+r00  ``2663ac6``  synthesis      --        --        --          --        --     15,157      ``r00_cell_count.rst``
+r01  ``9223bb6``  placement      -142.3    -4.38     -6.9 (FF)   --        --     16,657      ``r01_flat_placement.rst``
+r02  ``9223bb6``  placement      +38.8     0         --          --        --     18,004      ``r02_hierarchical_placement.rst``
+r03  ``ac98946``  placement      -4.5      -0.03     --          --        --     18,183      ``r03_placement_repair.rst``
+r04  ``0d49213``  clock tree     -22.3     -0.05     +10.0 (FF)  --        --     19,014      ``r04_clock_tree.rst``
+r05  ``0d49213``  global route   -3.6      -0.01     +10.0 (FF)  0         2,222  --          ``r05_route.rst``
+r06  ``9ff6e69``  placement      +0.6      0         --          --        --     18,260      ``r06_register_names.rst``
+===  ===========  =============  ========  ========  ==========  ========  =====  ==========  ==================================
 
 The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has not reached the clock tree yet.

@@ -8,7 +8,7 @@ The picture is the placed database of run r03.
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench against the reference model and is frozen (below). The flow has run through scan stitching, the clock tree and global routing on the full design, and detailed routing of that database was still converging when these figures were taken. The GDS and the full sign-off run are not done yet, so every target that needs a routed layout is still open. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL passes its bench against the reference model and is frozen (below). The flow has run through scan stitching, the clock tree and global routing on the full design. Detailed routing of that database was stopped after three passes with 2,222 router markers left, because the synthesis change below replaced its netlist. The GDS and the full sign-off run are not done yet, so every target that needs a routed layout is still open. Open items are listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The design is **not signed off**. The RTL passes its bench against the reference
 | IR drop | 3% per rail | not measured | -- |
 | DRC, LVS | clean | not run | -- |
 
-Slack at global route rests on the SRAMs' typical-only views and is an estimate. On the clock-tree database, sign-off's gate simulation passed every run on the synthesized and the tree netlists (24 of 24), and its equivalence, structure and crossings checks passed. Its rtl check failed there because synthesis had renamed and merged registers, and the synthesis settings were changed to keep them (r06). The routed layout that follows will carry that netlist.
+Slack at global route rests on the SRAMs' typical-only views and is an estimate. On the clock-tree database, sign-off's gate simulation passed every run on the synthesized and the tree netlists (24 of 24), and its equivalence, structure and crossings checks passed. Its rtl check failed there because synthesis had renamed and merged registers, and the synthesis settings were changed to keep them (r06). The next routed layout will carry that netlist.
 
 ## RTL freeze
 
