@@ -56,9 +56,9 @@ Once the tree is built, the SDC is read again with ``::clock_tree_built`` set, s
 Routing
 -------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The global router reserves 45% of M2, 30% of M3 and 20% of M4 to M7, because M2 loses most of its tracks to pin access. Timing is repaired again on global routes. The kit's technology LEF has no antenna rules, so antenna repair normally does nothing. Fill and decap cells of all three flavours go in before detailed routing, so the router sees every cell that the GDS will hold.
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The global router reserves 70% of M2, 60% of M3 and 10% of M4 to M7, because M2 loses most of its tracks to pin access and the detailed router struggles wherever M2 is crowded (r05, r07). Timing is repaired again on global routes. The kit's technology LEF has no antenna rules, so antenna repair normally does nothing. Fill and decap cells of all three flavours go in before detailed routing, so the router sees every cell that the GDS will hold.
 
-On the first full netlist (105,000 cells, 57% after the hold buffers) global routing found no overflow, with M2 at 44% and M3 at 40% of their reduced capacity. With four threads the detailed router's first pass took 65 minutes and 32 GB and left 22,888 markers (mostly M2 end-of-line and spacing), and the second pass 80 minutes for 2,551, so a full route needs some four hours there.
+On the hierarchical netlist at 54% (r05) global routing found no overflow, with M2 at 47% and M3 at 42% of their reduced capacity and M5 to M7 nearly empty. With eight threads the detailed router's passes took 51, 68 and 42 minutes at up to 39 GB and left 27,837, 3,699 and 2,222 markers, most of them M2 end-of-line keep-out and M2 and M3 spacing. Detailed routing then needs two to three hours, which is why the layer reservations are judged again at global route (r07).
 
 The route stage extracts the routed database after writing it (extraction changes the wiring in memory) and keeps the SPEF for the ECO.
 

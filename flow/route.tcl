@@ -11,11 +11,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 # mesh and the block pins only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# M2 loses most of its tracks to pin access and M3 to the vias down to it, so
-# the router is told early that they are short.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+# M2 loses most of its tracks to pin access and M3 to the vias down to it.
+# Holding back most of both moves long wires up to M4 and M5, where detailed
+# routing has room, for no loss of slack at global route.
+set_global_routing_layer_adjustment M2 0.70
+set_global_routing_layer_adjustment M3 0.60
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # GLOBAL ROUTE
 pin_access

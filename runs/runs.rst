@@ -12,7 +12,8 @@ r02  ``9223bb6``  placement      +38.8     0         --          --        --   
 r03  ``ac98946``  placement      -4.5      -0.03     --          --        --     18,183      ``r03_placement_repair.rst``
 r04  ``0d49213``  clock tree     -22.3     -0.05     +10.0 (FF)  --        --     19,014      ``r04_clock_tree.rst``
 r05  ``0d49213``  global route   -3.6      -0.01     +10.0 (FF)  0         2,222  --          ``r05_route.rst``
-r06  ``9ff6e69``  placement      +0.6      0         --          --        --     18,260      ``r06_register_names.rst``
+r06  ``9ff6e69``  clock tree     -29.0     -0.05     +9.9 (FF)   --        --     19,065      ``r06_register_names.rst``
+r07  ``25bee61``  global route   -3.4      -0.01     +10.0 (FF)  0         --     --          ``r07_layer_reservations.rst``
 ===  ===========  =============  ========  ========  ==========  ========  =====  ==========  ==================================
 
-The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has not reached the clock tree yet.
+The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has reached the clock tree. r07 judged the global-route layer reservations on the r04 database.

@@ -27,7 +27,7 @@ The design is **not signed off**. The RTL passes its bench against the reference
 | IR drop | 3% per rail | not measured | -- |
 | DRC, LVS | clean | not run | -- |
 
-Slack at global route rests on the SRAMs' typical-only views and is an estimate. On the clock-tree database, sign-off's gate simulation passed every run on the synthesized and the tree netlists (24 of 24), and its equivalence, structure and crossings checks passed. Its rtl check failed there because synthesis had renamed and merged registers, and the synthesis settings were changed to keep them (r06). The next routed layout will carry that netlist.
+Slack at global route rests on the SRAMs' typical-only views and is an estimate. On the clock-tree database, sign-off's gate simulation passed every run on the synthesized and the tree netlists (24 of 24), and its equivalence, structure and crossings checks passed. Its rtl check failed there because synthesis had renamed and merged registers. The synthesis settings now keep them, and sign-off's rtl, equiv and crossings checks passed on the new placed netlist (r06), which has also been through the clock tree at -29.0 ps setup and +9.9 ps hold before routing. The global-route layer reservations were changed after two trials moved a third of the wire off M2 and M3 (r07). The next routed layout will carry the r06 netlist.
 
 ## RTL freeze
 
