@@ -25,7 +25,7 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD := BUILD=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) DIE_SIDE=$(DIE_SIDE) \
   /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn scan scan-stitch cts route eco finish place signoff xcheck xcheck-demo check-floorplan-final check-floorplan check-floorplan-demo place-image \
+.PHONY: all synth floorplan pdn scan scan-stitch cts groute route eco finish place signoff xcheck xcheck-demo check-floorplan-final check-floorplan check-floorplan-demo place-image \
   kit-models sim model clean FORCE
 all: place
 

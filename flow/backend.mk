@@ -13,14 +13,15 @@ BACKEND_OPENROAD = BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) \
 backend_common = flow/setup.tcl $(BACKEND_SDC)
 scan_stitch_inputs = $(BACKEND_DIR)/place.odb flow/scan_stitch.tcl $(backend_common)
 cts_inputs = $(BACKEND_DIR)/scan_stitch.odb flow/cts.tcl $(backend_common)
-route_inputs = $(BACKEND_DIR)/cts.odb flow/route.tcl $(backend_common)
+groute_inputs = $(BACKEND_DIR)/cts.odb flow/groute.tcl $(backend_common)
+route_inputs = $(BACKEND_DIR)/groute.odb flow/route.tcl $(backend_common)
 eco_inputs = $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef flow/eco.tcl $(backend_common)
 finish_inputs = $(BACKEND_DIR)/eco.odb flow/finish.tcl flow/layout_image.py $(backend_common)
 
 .PHONY: backend-force
 backend-force:
 
-backend_stages = scan_stitch cts route eco finish
+backend_stages = scan_stitch cts groute route eco finish
 $(foreach stage,$(backend_stages),$(BACKEND_DIR)/$(stage).inputs): $(BACKEND_DIR)/%.inputs: backend-force
 	@mkdir -p $(@D)
 	@sha256sum $($*_inputs) | cut -d ' ' -f 1 >$@.new
@@ -28,6 +29,7 @@ $(foreach stage,$(backend_stages),$(BACKEND_DIR)/$(stage).inputs): $(BACKEND_DIR
 
 $(BACKEND_DIR)/scan_stitch.inputs: $(scan_stitch_inputs)
 $(BACKEND_DIR)/cts.inputs: $(cts_inputs)
+$(BACKEND_DIR)/groute.inputs: $(groute_inputs)
 $(BACKEND_DIR)/route.inputs: $(route_inputs)
 $(BACKEND_DIR)/eco.inputs: $(eco_inputs)
 $(BACKEND_DIR)/finish.inputs: $(finish_inputs)
@@ -44,6 +46,10 @@ $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.inputs
 	$(call backend_run,cts)
 	@grep -E '^(worst slack|tns|Elapsed)' $(BACKEND_DIR)/cts.log
 
+$(BACKEND_DIR)/groute.odb: $(BACKEND_DIR)/groute.inputs
+	$(call backend_run,groute)
+	@grep -E '^(worst slack|tns|Elapsed)' $(BACKEND_DIR)/groute.log | tail -n 5
+
 $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef &: $(BACKEND_DIR)/route.inputs
 	$(call backend_run,route)
 	@grep -E 'Number of violations|^(worst slack|tns|Elapsed)' $(BACKEND_DIR)/route.log | tail -n 6
@@ -59,6 +65,7 @@ $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def $(BACKE
 
 scan-stitch: $(BACKEND_DIR)/scan_stitch.odb
 cts: $(BACKEND_DIR)/cts.odb
+groute: $(BACKEND_DIR)/groute.odb
 route: $(BACKEND_DIR)/route.odb
 eco: $(BACKEND_DIR)/eco.odb
 finish: $(BACKEND_DIR)/final.odb
