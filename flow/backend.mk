@@ -16,7 +16,7 @@ cts_inputs = $(BACKEND_DIR)/scan_stitch.odb flow/cts.tcl $(backend_common)
 groute_inputs = $(BACKEND_DIR)/cts.odb flow/groute.tcl $(backend_common)
 route_inputs = $(BACKEND_DIR)/groute.odb flow/route.tcl $(backend_common)
 eco_inputs = $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef flow/eco.tcl $(backend_common)
-finish_inputs = $(BACKEND_DIR)/eco.odb flow/finish.tcl flow/layout_image.py $(backend_common)
+finish_inputs = $(BACKEND_DIR)/eco.odb flow/finish.tcl flow/supply_stacks.tcl flow/layout_image.py $(backend_common)
 
 .PHONY: backend-force
 backend-force:

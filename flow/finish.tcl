@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
+source [file dirname [info script]]/supply_stacks.tcl
+narrow_supply_stacks [ord::get_db_block]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
