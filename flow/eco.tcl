@@ -19,11 +19,18 @@ proc worst {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+
 set setup_before [worst max]
 set hold_before [worst min]
-puts [format "Routed design: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set electrical_before [electrical_violations]
+puts [format "Routed design: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
+  $setup_before $hold_before $electrical_before]
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   puts "No violations, the routed design passes unchanged"
   write_db $build/eco.odb
   exit
@@ -55,6 +62,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+if {$electrical_before > 0} {
+  repair_design
+}
 if {$setup_before < 0} {
   repair_timing -setup -setup_margin 0
 }
@@ -129,7 +139,7 @@ write_spef $build/eco.spef
 foreach scene {ss ff} {
   read_spef -corner $scene $build/eco.spef
 }
-puts [format "Setup %.1f ps to %.1f ps, hold %.1f ps to %.1f ps" \
-  $setup_before [worst max] $hold_before [worst min]]
+puts [format "Setup %.1f ps to %.1f ps, hold %.1f ps to %.1f ps, electrical violations %d to %d" \
+  $setup_before [worst max] $hold_before [worst min] $electrical_before [electrical_violations]]
 report_tns -max
 report_tns -min
