@@ -11,7 +11,8 @@ target           script               reads                          writes
 ===============  ===================  =============================  ==============================================================
 ``scan-stitch``  ``scan_stitch.tcl``  ``place.odb``                  ``scan_stitch.odb``, ``scan_chains.tsv``
 ``cts``          ``cts.tcl``          ``scan_stitch.odb``            ``cts.odb``
-``route``        ``route.tcl``        ``cts.odb``                    ``route.odb``, ``route.spef``
+``groute``       ``groute.tcl``       ``cts.odb``                    ``groute.odb``
+``route``        ``route.tcl``        ``groute.odb``                 ``route.odb``, ``route.spef``
 ``eco``          ``eco.tcl``          ``route.odb``                  ``eco.odb``
 ``finish``       ``finish.tcl``       ``eco.odb``                    ``final.odb``, ``.def``, ``.v``, ``.gds``, ``.spef``, ``.png``
 ``views``        ``views.tcl``        ``final.odb``, ``final.spef``  ``dvf.lef``, ``dvf_ss.lib``, ``dvf_ff.lib``
@@ -58,6 +59,8 @@ Routing
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The global router reserves 70% of M2, 60% of M3 and 10% of M4 to M7, because M2 loses most of its tracks to pin access and the detailed router struggles wherever M2 is crowded (r05, r07). Timing is repaired again on global routes. The kit's technology LEF has no antenna rules, so antenna repair normally does nothing. Fill and decap cells of all three flavours go in before detailed routing, so the router sees every cell that the GDS will hold.
 
+Global routing, its repair, antennas and fill form the ``groute`` stage, whose database holds the guides. The ``route`` stage runs only the detailed router, so a detailed route that is stopped or changed restarts without repeating the half hour before it.
+
 On the hierarchical netlist at 54% (r05) global routing found no overflow, with M2 at 47% and M3 at 42% of their reduced capacity and M5 to M7 nearly empty. With eight threads the detailed router's passes took 51, 68 and 42 minutes at up to 39 GB and left 27,837, 3,699 and 2,222 markers, most of them M2 end-of-line keep-out and M2 and M3 spacing. Detailed routing then needs two to three hours, which is why the layer reservations are judged again at global route (r07).
 
 The route stage extracts the routed database after writing it (extraction changes the wiring in memory) and keeps the SPEF for the ECO.
@@ -65,10 +68,12 @@ The route stage extracts the routed database after writing it (extraction change
 ECO
 ---
 
-The ECO stage reads the route SPEF for both corners. If setup and hold are met it passes the database on unchanged. Otherwise it removes the fill, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose pins, cells or places changed loses its wiring before the incremental global route, and detailed routing then rebuilds it.
+The ECO stage reads the route SPEF for both corners. If setup and hold are met and no net breaks a slew, capacitance or fanout limit, it passes the database on unchanged. Otherwise it removes the fill, repairs the electrical limits (``repair_design``) when any is broken, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose pins, cells or places changed loses its wiring before the incremental global route, and detailed routing then rebuilds it.
 
 Outputs
 -------
+
+The power grid generator joins the M6 straps to the M9 straps with via stacks as wide as an M9 strap, and their 1.54 um M7 pads break the kit deck's largest M7 width (M7.W.2, 0.64 um across). The finish stage first rebuilds those V6 and V7 arrays with fewer columns (``flow/supply_stacks.tcl``), so that each M7 pad is at most 0.544 um across, the widest M7 width in the technology LEF. Only supply metal shrinks, so no signal wire comes closer to anything. On an earlier full-size layout sign-off's drc found 101 such markers in its windows before and none after, and its lvs, routing and grid checks passed on the narrowed layout. The grid script itself still draws the wide stacks: moving the fix there would change every stage's database.
 
 The finish stage writes the database, the DEF, the SDC and the netlist (fill, decap and tap cells left out), then streams the GDS with KLayout and the platform's layer map. The technology file that lists the LEFs is written beside the DEF, because KLayout resolves the LEF paths from the DEF's folder and drops the vias with only a warning when it cannot find them. The SRAM abstracts have no layout, so their cells stay empty in the GDS. A picture of the metal layers is saved as ``final.png``.
 
