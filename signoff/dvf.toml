@@ -28,6 +28,19 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# The chains can also be shifted at the core clock in functional mode's timing,
+# from a test controller on the chip that takes 400 ps of each side, as the
+# functional SDC sets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
 # In shift mode the tester takes 40 percent of the 4 ns period outside the block.
 [[timing.port]]
 name = "*"
