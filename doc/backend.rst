@@ -68,7 +68,7 @@ The route stage extracts the routed database after writing it (extraction change
 ECO
 ---
 
-The ECO stage reads the route SPEF for both corners. If setup and hold are met and no net breaks a slew, capacitance or fanout limit, it passes the database on unchanged. Otherwise it removes the fill, repairs the electrical limits (``repair_design``) when any is broken, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose pins, cells or places changed loses its wiring before the incremental global route, and detailed routing then rebuilds it.
+The ECO stage reads the route SPEF for both corners. If setup and hold are met and no net breaks a slew or capacitance limit (neither the kit nor the SDC limits fanout), it passes the database on unchanged. Otherwise it removes the fill, repairs the electrical limits (``repair_design``) when any is broken, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move. Every net whose pins, cells or places changed loses its wiring before the incremental global route, and detailed routing then rebuilds it.
 
 Outputs
 -------

@@ -72,6 +72,8 @@ write_spef $build/final.spef
 foreach scene {ss ff} {
   read_spef -corner $scene $build/final.spef
 }
+# The port budgets' reference register is chosen again on these parasitics.
+read_sdc $sdc_file
 foreach scene {ss ff} {
   puts "Clocks at $scene:"
   report_clock_skew -setup -scenes $scene
