@@ -61,7 +61,7 @@ Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the 
 
 Global routing, its repair, antennas and fill form the ``groute`` stage, whose database holds the guides. The ``route`` stage runs only the detailed router, so a detailed route that is stopped or changed restarts without repeating the half hour before it.
 
-On the hierarchical netlist at 54% (r05) global routing found no overflow, with M2 at 47% and M3 at 42% of their reduced capacity and M5 to M7 nearly empty. With eight threads the detailed router's passes took 51, 68 and 42 minutes at up to 39 GB and left 27,837, 3,699 and 2,222 markers, most of them M2 end-of-line keep-out and M2 and M3 spacing. Detailed routing then needs two to three hours, which is why the layer reservations are judged again at global route (r07).
+On the hierarchical netlist at 54% (r05) global routing found no overflow, with M2 at 47% and M3 at 42% of their reduced capacity and M5 to M7 nearly empty. With eight threads the detailed router's passes took 51, 68 and 42 minutes at up to 39 GB and left 27,837, 3,699 and 2,222 markers, most of them M2 end-of-line keep-out and M2 and M3 spacing. Detailed routing then needs two to three hours, which is why the layer reservations are judged again at global route (r07). With the reservations of r07 the r06 netlist routed in five passes (24,556, 2,709, 1,470, 23 and 0 markers; 43, 58, 32, 18 and 5 minutes; 39 GB at the peak), r08.
 
 The route stage extracts the routed database after writing it (extraction changes the wiring in memory) and keeps the SPEF for the ECO.
 

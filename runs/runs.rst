@@ -14,6 +14,7 @@ r04  ``0d49213``  clock tree     -22.3     -0.05     +10.0 (FF)  --        --   
 r05  ``0d49213``  global route   -3.6      -0.01     +10.0 (FF)  0         2,222  --          ``r05_route.rst``
 r06  ``9ff6e69``  clock tree     -29.0     -0.05     +9.9 (FF)   --        --     19,065      ``r06_register_names.rst``
 r07  ``25bee61``  global route   -3.4      -0.01     +10.0 (FF)  0         --     --          ``r07_layer_reservations.rst``
+r08  ``22ff84c``  GDS            +8.8      0         -15.3 (SS)  0         0      19,098      ``r08_first_route.rst``
 ===  ===========  =============  ========  ========  ==========  ========  =====  ==========  ==================================
 
-The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has reached the clock tree. r07 judged the global-route layer reservations on the r04 database.
+The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has reached the clock tree. r07 judged the global-route layer reservations on the r04 database. r08 is the first routed layout and GDS, of the r06 netlist; its figures are sign-off's on the extracted layout (hold is worst at SS there), and it has not been through the ECO.

@@ -2,32 +2,35 @@
 
 Chocorua-DVF is the displaced-vertex engine of one Level-1 track-trigger correlator chip. It takes the tracks of an event on a 96-bit AXI4-Stream, keeps the 32 with the highest pT, crosses every pair inside a z0 window in the transverse plane, clusters the vertices and scores the six strongest clusters with 32 boosted decision trees. One 64-bit trigger word leaves exactly 960 cycles after the event's last track. It is an ASAP7 hard macro at 1.122 GHz (891 ps) with seven SRAM macros, placed flat, and accepts an event every 504 cycles.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The picture is the placed database of run r03.
+The picture is the routed GDS of run r08 (metal layers; the SRAM abstracts have no layout).
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench against the reference model and is frozen (below). The flow has run through scan stitching, the clock tree and global routing on the full design. Detailed routing of that database was stopped after three passes with 2,222 router markers left, because the synthesis change below replaced its netlist. The GDS and the full sign-off run are not done yet, so every target that needs a routed layout is still open. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL passes its bench against the reference model and is frozen (below). The full design has been routed to GDS (r08: 0 router markers) and sign-off ran on it in full: 25 checks passed, among them drc, lvs, routing, rtl, gatesim, equiv, power and ir. It failed slack (hold misses of up to 15.3 ps at two scan-input endpoints) and clocks (clock-pin slew of 61.4 ps at the typical corner, limit 60, at 8 pins), and mutants is open. The ECO stage now times hold as sign-off does and upsizes the drivers of clock nets with slow pins (two of them stayed over 60 ps at SS even at the largest buffer), but its run on r08 was stopped before its detailed route ended, so no layout carries those repairs yet. Open items are listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | -3.6 ps (TNS -0.01 ns) at global route, propagated clocks | r05, `0d49213` |
-| hold at FF, 8 ps uncertainty | met | +10.0 ps at global route | r05, `0d49213` |
+| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +8.8 ps (+193 at TT, +266 at FF), extracted, sign-off | r08, `22ff84c` |
+| hold, 8 ps uncertainty | met at every corner | -15.3 ps at SS, -6.8 at TT, -5.1 at FF (2 endpoints, open) | r08, `22ff84c` |
+| clock-pin slew | at most 60 ps at TT | 61.4 ps at 8 of 16,281 pins (open) | r08, `22ff84c` |
+| port registers from the mean clock arrival | 44.6 ps | 20 ps (sign-off), 13.5 ps (own check) | r08, `22ff84c` |
 | event interval | one event every 504 cycles | 504 | bench `workload`, `2663ac6` |
 | trigger latency | fixed, at most 1,000 cycles | 960 for every word | bench `workload`, `2663ac6` |
 | lane latency | fixed, at most 40 cycles | 38 for every pair | bench `workload`, `2663ac6` |
-| cells | about 50,000, ceiling 100,000 planned | 100,241 after synthesis (`LANES` = 1; 132,361 at 2) | r03 |
-| utilization | 54% | 52.09% at placement, 54% after the clock tree | r03, r04 |
-| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03 |
-| SLVT share | at most 25% of cells | 1.2% after the clock tree | r04 |
-| flop fanout | at most 32 sinks, routed | 23 after the clock tree (not routed) | r04 |
-| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | `signoff --only coverage`, `90a7538` |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 (open) | `signoff --only mutants`, `90a7538` |
-| IR drop | 3% per rail | not measured | -- |
-| DRC, LVS | clean | not run | -- |
+| cells | about 50,000, ceiling 100,000 planned | 100,465 after synthesis (`LANES` = 1) | r06, r08 |
+| utilization | 54% | 54.71% routed | r08 |
+| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r08 |
+| SLVT share | at most 25% of cells | 1.3% routed | r08 |
+| flop fanout | at most 32 sinks, routed | 23 | r08 |
+| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | sign-off, r08 |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 (open) | sign-off, r08 |
+| power | -- | 70.5 mW at TT on the workload run (SRAMs from stated figures) | r08 |
+| IR drop | 3% per rail | 1.13% VDD, 1.25% VSS | r08 |
+| DRC, LVS | clean | clean (sign-off drc on 80 of 400 windows, lvs by tracing) | r08 |
 
-Slack at global route rests on the SRAMs' typical-only views and is an estimate. On the clock-tree database, sign-off's gate simulation passed every run on the synthesized and the tree netlists (24 of 24), and its equivalence, structure and crossings checks passed. Its rtl check failed there because synthesis had renamed and merged registers. The synthesis settings now keep them, and sign-off's rtl, equiv and crossings checks passed on the new placed netlist (r06), which has also been through the clock tree at -29.0 ps setup and +9.9 ps hold before routing. The global-route layer reservations were changed after two trials moved a third of the wire off M2 and M3 (r07). The next routed layout will carry the r06 netlist.
+Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates. The r08 figures are from one full sign-off run on the routed layout before the ECO, recorded in `runs/signoff.csv`; `runs/r08_first_route.rst` has the details.
 
 ## RTL freeze
 
