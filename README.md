@@ -8,7 +8,7 @@ The picture is the routed GDS of run r08 (metal layers; the SRAM abstracts have 
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench against the reference model and is frozen (below). The full design has been routed to GDS (r08: 0 router markers) and sign-off ran on it in full: 25 checks passed, among them drc, lvs, routing, rtl, gatesim, equiv, power and ir. It failed slack (hold misses of up to 15.3 ps at two scan-input endpoints) and clocks (clock-pin slew of 61.4 ps at the typical corner, limit 60, at 8 pins), and mutants is open. The ECO stage now times hold as sign-off does and upsizes the drivers of clock nets with slow pins (two of them stayed over 60 ps at SS even at the largest buffer), but its run on r08 was stopped before its detailed route ended, so no layout carries those repairs yet. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL passes its bench against the reference model and is frozen (below). The full design has been routed to GDS (r08: 0 router markers) and sign-off ran on it in full: 25 checks passed, among them drc, lvs, routing, rtl, gatesim, equiv, power and ir. It failed slack (hold misses of up to 15.3 ps at two scan-input endpoints) and clocks (clock-pin slew of 61.4 ps at the typical corner, limit 60, at 8 pins), and mutants is open. The ECO stage now times hold as sign-off does and upsizes the drivers of clock nets with slow pins (with those drivers resized on r08's wires, the worst clock pin reads 57.6 ps at TT), but its run on r08 was stopped before its detailed route ended, so no layout carries those repairs yet. Open items are listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
