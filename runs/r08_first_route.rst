@@ -124,4 +124,4 @@ On the same files (own targets pointed at this folder with ``make -o`` so that n
 ECO
 ---
 
-The ECO of commit ``22ff84c`` ran on the routed database: it found setup +8.8 ps, hold -15.3 ps and three clock nets with a pin over 60 ps at SS, upsized their drivers (``g_entry[4]`` to BUFx16f, ``g_entry[3]`` and ``g_entry[7]`` to BUFx24, which still left them over 60 ps at SS), added 10 hold buffers and marked 26 nets for rerouting. An OpenROAD session with the typical Liberty on the routed database and its SPEF read 61.4 ps at the worst clock pin, as sign-off did, and 57.6 ps (no pin over 60) with those three drivers resized and the wires left as they were. Its detailed route reruns every region of the die (about 45 minutes for the first pass, 38 GB), and it was stopped half-way through that pass so that sign-off could run in the memory it needed; a sign-off run started beside it had been killed for memory. No ECO database exists yet.
+The ECO of commit ``22ff84c`` ran on the routed database: it found setup +8.8 ps, hold -15.3 ps and three clock nets with a pin over 60 ps at SS, upsized their drivers (``g_entry[4]`` to BUFx16f, ``g_entry[3]`` and ``g_entry[7]`` to BUFx24, which still left them over 60 ps at SS), added 10 hold buffers and marked 26 nets for rerouting. An OpenROAD session with the typical Liberty on the routed database and its SPEF read 61.4 ps at the worst clock pin, as sign-off did, and 57.6 ps (no pin over 60) with those three drivers resized and the wires left as they were. The ECO's detailed route reruns every region of the die (about 45 minutes for the first pass, 38 GB), and it was stopped half-way through that pass so that sign-off could run in the memory it needed; a sign-off run started beside it had been killed for memory. No ECO database exists yet.
