@@ -107,17 +107,31 @@ for {set index 0} {\$index < 4} {incr index} {
 write_db $out/skew.odb
 TCL
 
-# One leaf buffer of the clock tree swapped to the smallest size.
+# The leaf buffer of the clock tree with the most loads swapped to a weak hold
+# buffer. A BUFx2 there kept its 16 register pins at 39 ps at TT, under the
+# worst pin elsewhere, so the figures did not move; HB1xp67 in RVT gave 130 ps
+# on r10's database.
 edit slew <<TCL
 read_db $flow/final.odb
-set small [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf_leaf_* [\$inst getName]] && [string match BUFx* [[\$inst getMaster] getName]]} break
+set weak [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+if {\$weak eq "NULL"} { error "no HB1xp67_ASAP7_75t_R" }
+set inst ""
+set most 0
+foreach candidate [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_leaf_* [\$candidate getName]] || ![string match BUFx* [[\$candidate getMaster] getName]]} continue
+  set net [[\$candidate findITerm Y] getNet]
+  if {\$net eq "NULL"} continue
+  set loads [llength [\$net getITerms]]
+  if {\$loads > \$most} {
+    set most \$loads
+    set inst \$candidate
+  }
 }
-if {![string match clkbuf_leaf_* [\$inst getName]]} { error "no leaf buffer of the clock tree" }
-\$inst swapMaster \$small
+if {\$inst eq ""} { error "no leaf buffer of the clock tree" }
+\$inst swapMaster \$weak
+if {[[\$inst getMaster] getName] ne "HB1xp67_ASAP7_75t_R"} { error "the leaf buffer kept its master" }
 set name [open $out/slew_buffer.txt w]
-puts \$name [\$inst getName]
+puts \$name [string map {\\\\ {}} [\$inst getName]]
 close \$name
 write_db $out/slew.odb
 TCL
