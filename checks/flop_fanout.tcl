@@ -68,6 +68,26 @@ proc sinks_of {net} {
   return [list $sinks $ports]
 }
 
+# Slack at SS is read from the output's own paths, because the pin property
+# gives the worst of both corners. A pin with no constrained path gets "-".
+proc ss_slack {pin} {
+  set worst ""
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ ss } [$path tag]]} continue
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      $paths finish
+    }
+  }
+  if {$worst eq ""} { return - }
+  return [format %.1f $worst]
+}
+
 proc um {value} {
   return [format %.1f [expr {$value / double($::dbu)}]]
 }
@@ -77,6 +97,8 @@ set worst_name ""
 set worst_count -1
 set over {}
 set counts {}
+set tabled [expr {[info exists ::env(FANOUT_TABLE)] && $timed}]
+if {$tabled} { sta::find_requireds }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
@@ -90,7 +112,13 @@ foreach inst [$block getInsts] {
     lassign [sinks_of $net] sinks ports
     set count [expr {[llength $sinks] + $ports}]
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    lappend counts [list $name $count]
+    set slack -
+    if {$tabled} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { error "cannot find pin $name in the timing graph" }
+      set slack [ss_slack $pin]
+    }
+    lappend counts [list $name $count $slack]
     if {$count > $worst_count} {
       set worst_count $count
       set worst_name $name
@@ -134,7 +162,7 @@ foreach entry [lsort -integer -decreasing -index 1 $over] {
 
 if {[info exists ::env(FANOUT_TABLE)]} {
   set table [open $::env(FANOUT_TABLE) w]
-  puts $table "register\tsinks"
+  puts $table "register\tsinks\tslack_ps"
   foreach entry [lsort -integer -decreasing -index 1 $counts] {
     puts $table [join $entry \t]
   }

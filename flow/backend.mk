@@ -77,11 +77,20 @@ backend_check = BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) DB=$(BACKEND_DIR)/final.
   openroad -no_init -threads $(BACKEND_THREADS) -exit checks/$(1).tcl
 
 .PHONY: checks check-flop-fanout check-vt-mix check-clock-report check-layers check-scan-chains \
-  check-scan-shift checks-demo
-checks: check-flop-fanout check-vt-mix check-clock-report check-layers check-scan-chains check-scan-shift
+  check-scan-shift checks-demo clone-table
+checks: check-flop-fanout check-vt-mix check-clock-report check-layers check-scan-chains check-scan-shift \
+  clone-table
 
+# The fanout check also writes every flop's sinks and slack at SS, from which
+# the cloned registers' record takes the worst copy of each register.
 check-flop-fanout: $(BACKEND_DIR)/final.odb
-	$(call backend_check,flop_fanout)
+	@mkdir -p $(BACKEND_DIR)/checks
+	FANOUT_TABLE=$(BACKEND_DIR)/checks/fanout_table.tsv $(call backend_check,flop_fanout)
+
+clone-table: check-flop-fanout
+	python3 flow/clone_table.py $(BACKEND_DIR)/checks/fanout_table.tsv flow/cloned_registers.tsv \
+	  >$(BACKEND_DIR)/checks/cloned_registers.rst
+	@cat $(BACKEND_DIR)/checks/cloned_registers.rst
 
 check-vt-mix: $(BACKEND_DIR)/final.odb
 	$(call backend_check,vt_mix)
