@@ -8,72 +8,74 @@ Each register below was copied in the RTL, every copy with the same next state, 
 Figures
 -------
 
-"r08" is the worst bit on the routed r08 layout, sinks through buffers and the worst setup slack at SS at the register's output. "copies" counts the copies that replace or join the original. "r09 netlist" is the worst copy in the synthesized netlist of run r09, made from the commit that adds this record, counted by the same check. The routed figures of the closure run are added when it is routed.
+"r08" is the worst bit on the routed r08 layout, sinks through buffers and the worst setup slack at SS at the register's output. "copies" counts the copies that replace or join the original. "r11" is the worst copy on the routed r11 layout after the ECO (commit ``8557073``), with the worst setup slack at SS over all copies and bits, on the layout's own parasitics. ``make clone-table`` writes these two columns from the fanout check's table (``flow/clone_table.py``, with the copies' names in ``flow/cloned_registers.tsv``). The originals are counted with their copies wherever they still exist.
 
-=======================================  =======  ==========  ================  ===========  ======================================================
-register                                 r08      r08 slack   copies            r09 netlist  each copy serves
-                                         sinks    (ps)                          sinks
-=======================================  =======  ==========  ================  ===========  ======================================================
+=======================================  =======  ==========  ================  =======  ==========  ======================================================
+register                                 r08      r08 slack   copies            r11      r11 slack   each copy serves
+                                         sinks    (ps)                          sinks    (ps)
+=======================================  =======  ==========  ================  =======  ==========  ======================================================
 **sorter z0 key (ingress)**
-``u_ingress/z0_pipe[7]``                 138      46.6        8 and original    19           one group of four sorter entries
-``u_ingress/address_pipe[7]``            71       324.2       8 and original    9            one group of four sorter entries
-``u_ingress/keep_pipe[7]``               --       --          8 and original    11           the insert decision of one sorter group
-``u_divider/quotient``                   206      55.4        12                23           one sorter group, or alternate columns of a radius product
-``u_sorter/closing``                     67       106.3       8 and original    12           one group of four entries
-``u_sorter/radius_address[31]`` (tail)   39       65.3        1 and original    16           one half of the z0 chain's compares
+``u_ingress/z0_pipe[7]``                 138      46.6        8 and original    20       62.0        one group of four sorter entries
+``u_ingress/address_pipe[7]``            71       324.2       8 and original    10       361.7       one group of four sorter entries
+``u_ingress/keep_pipe[7]``               --       --          8 and original    12       365.8       the insert decision of one sorter group
+``u_divider/quotient``                   206      55.4        12                24       41.5        one sorter group, or alternate columns of a radius product
+``u_sorter/closing``                     67       106.3       8 and original    13       138.8       one group of four entries
+``u_sorter/radius_address[31]`` (tail)   39       65.3        1 and original    17       26.9        one half of the z0 chain's compares
 **anchor against partner (enumerator)**
-``u_enumerator/anchor_select``           71       67.2        3 and one-hot     15           one third of the register file's anchor port
-``u_enumerator/partner_select``          63       93.3        3 and one-hot     6            one third of the partner port
-``u_enumerator/limit``                   93       43.5        8                 --           the window compares of four entries
-``u_enumerator/fill_index``              232      183.9       14 and original   16           one read-address bit for one half of the hand-off
-``u_enumerator/state``                   --       --          1 and original    8            the probe
-``g_lane[0].u_anchors/read_pointer``     228      23.5        12                23           a 5-bit slice of the head record
-``g_lane[0].u_queue/staged``             194      321.5       12 and original   22           an 11-bit slice of the written word
-``g_lane[0].u_queue/write_phase``        126      311.9       5 and original    24           a 12-bit slice of the partner record
-``g_lane[0].u_queue/q_first``            112      69.1        5 and original    23           an 11-bit slice of the lane's anchor select
-``u_track_buffer/read_select_held``      113      270.0       5                 24           a 12-bit slice of the read record
+``u_enumerator/anchor_select``           71       67.2        3 and one-hot     20       77.7        one third of the register file's anchor port
+``u_enumerator/partner_select``          63       93.3        3 and one-hot     20       65.6        one third of the partner port
+``u_enumerator/limit``                   93       43.5        8                 22       39.4        the window compares of four entries
+``u_enumerator/fill_index``              232      183.9       14 and original   17       226.4       one read-address bit for one half of the hand-off
+``u_enumerator/state``                   --       --          1 and original    9        104.3       the probe
+``g_lane[0].u_anchors/read_pointer``     228      23.5        12                24       67.8        a 5-bit slice of the head record
+``g_lane[0].u_queue/staged``             194      321.5       12 and original   23       432.0       an 11-bit slice of the written word
+``g_lane[0].u_queue/write_phase``        126      311.9       5 and original    25       432.9       a 12-bit slice of the partner record
+``g_lane[0].u_queue/q_first``            112      69.1        5 and original    24       92.8        an 11-bit slice of the lane's anchor select
+``u_track_buffer/read_select_held``      113      270.0       5                 25       304.1       a 12-bit slice of the read record
 **cluster features (trees)**
-``u_select/trees_start``                 249      134.2       13 and original   26           one 6-bit slice of the slot mux
-``u_bdt/slot``                           237      200.5       13 and original   24           one slice of the feature mux
-``u_bdt/features``                       49       47.8        4                 12           the walk compares of one tree bank
-``u_bdt/total_first``                    102      240.1       7                 --           a 3-bit slice of the slot score
-``u_bdt/total_valid``                    47       429.9       7                 --           a 3-bit slice of the slot score
+``u_select/trees_start``                 249      134.2       13 and original   27       260.0       one 6-bit slice of the slot mux
+``u_bdt/slot``                           237      200.5       13 and original   25       248.2       one slice of the feature mux
+``u_bdt/features``                       49       47.8        4                 13       241.1       the walk compares of one tree bank
+``u_bdt/total_first``                    102      240.1       7                 18       202.9       a 3-bit slice of the slot score
+``u_bdt/total_valid``                    47       429.9       7                 9        597.2       a 3-bit slice of the slot score
 **ingress datapath**
-``u_ingress/phase_pipe[4]``              237      241.3       16 and 4          23           one sine quadrant and 3-bit output slice
-``u_ingress/d0_pipe[6]``                 155      217.0       8                 14           every fourth column of one d0 product
-``u_ingress/track_rinv[14]`` (charge)    93       63.9        8                 9            two reciprocal bits each, the last the carries
-``u_ingress/x_scale``, ``y_scale``       --       --          3 each            14           a third of the radius product's rows
+``u_ingress/phase_pipe[4]``              237      241.3       16 and 4          24       234.1       one sine quadrant and 3-bit output slice
+``u_ingress/d0_pipe[6]``                 155      217.0       8                 15       256.2       every fourth column of one d0 product
+``u_ingress/track_rinv[14]`` (charge)    93       63.9        8                 10       130.7       two reciprocal bits each, the last the carries
+``u_ingress/x_scale``, ``y_scale``       --       --          3 each            15       272.1       a third of the radius product's rows
 **lane**
-``u_monitor/read_index``                 295      39.0        20                --           two latency stamps
-``u_monitor/now``                        55       187.0       5                 --           ten stamps each
-``u_monitor/write_index``                33       422.7       2                 --           stamps 0 to 19 and 20 to 39
-``xv_pipe[38]``, y, ``v_z``              199      23.4        16 each           16           one cluster entry's compares
-``shift_pipe[17]``                       166      76.0        19                24           three output bits of ux, uy or a
-``u_rsqrt/y_stage[0]``                   128      76.9        8                 19           half or a quarter of a product's columns
-``u_sqrt/root_stage[8]``                 93       156.8       6                 20           a third of the ex or ey product's columns
-``dx_pipe[1]``, ``dy_pipe[1]``           78       92.1        5 each            23           half the rows or a third of the columns of a square
-``a_s18``                                72       121.7       6                 --           a third of the a-times-u products' columns
-``ux_pipe[18]``, ``uy_pipe[18]``         52       157.8       4 each            --           half the rows of two products
-``chord_sum``, ``chord_difference``      54       149.5       3 and 2           --           a third of the columns or half the rows of h2
-``x1_pipe[18]``, ``y1_pipe[18]``         41       93.0        3 each            --           a third of the columns
-``tanl_anchor_pipe[34]``, partner        38       257.1       2 each            --           half of the columns
-``rv_pipe[34]``                          38       297.4       2                 --           anchor and partner extrapolation
-``radius_sum``                           35       139.7       3                 --           a third of the radius square's columns
-``u_rsqrt/m_stage[9]``                   33       102.8       2                 12           the m term, the square and linear terms
+``u_monitor/read_index``                 295      39.0        20                21       29.7        two latency stamps
+``u_monitor/now``                        55       187.0       5                 15       216.8       ten stamps each
+``u_monitor/write_index``                33       422.7       2                 13       389.3       stamps 0 to 19 and 20 to 39
+``xv_pipe[38]``, y, ``v_z``              199      23.4        16 each           18       5.8         one cluster entry's compares
+``shift_pipe[17]``                       166      76.0        19                25       112.3       three output bits of ux, uy or a
+``u_rsqrt/y_stage[0]``                   128      76.9        8                 20       206.9       half or a quarter of a product's columns
+``u_sqrt/root_stage[8]``                 93       156.8       6                 21       243.2       a third of the ex or ey product's columns
+``dx_pipe[1]``, ``dy_pipe[1]``           78       92.1        5 each            24       240.8       half the rows or a third of the columns of a square
+``a_s18``                                72       121.7       6                 22       179.1       a third of the a-times-u products' columns
+``ux_pipe[18]``, ``uy_pipe[18]``         52       157.8       4 each            18       269.6       half the rows of two products
+``chord_sum``, ``chord_difference``      54       149.5       3 and 2           24       163.0       a third of the columns or half the rows of h2
+``x1_pipe[18]``, ``y1_pipe[18]``         41       93.0        3 each            20       263.5       a third of the columns
+``tanl_anchor_pipe[34]``, partner        38       257.1       2 each            22       319.3       half of the columns
+``rv_pipe[34]``                          38       297.4       2                 15       218.4       anchor and partner extrapolation
+``radius_sum``                           35       139.7       3                 19       215.7       a third of the radius square's columns
+``u_rsqrt/m_stage[9]``                   33       102.8       2                 12       24.6        the m term, the square and linear terms
 **clusterer and registers**
-``u_clusterer/handoff_count``            47       18.6        2                 --           the compares of one half of the table
-``u_clusterer/handoff_open``             37       78.8        2                 --           the rank rows of one half
-``u_clusterer/total_dz``                 97       32.9        8                 --           the dz sums of two entries
-``u_clusterer/total_opened``             61       73.7        2 and original    23           the low and high byte of the dz sum
-``u_clusterer/total_hit``                39       281.0       2 and original    15           the low and high byte of the dz sum
-``u_clusterer/update_x, _y, _z``         --       --          1 each            16           the sixteen entry position registers
-``u_axil_regs/tm_bank``                  134      97.6        8 and original    17           one nibble of the tree-memory read mux
-``u_axil_regs/state[5]``                 38       1288.9      1 (tree_reply)    20           the upper half of the read data
-=======================================  =======  ==========  ================  ===========  ======================================================
+``u_clusterer/handoff_count``            47       18.6        2                 26       18.7        the compares of one half of the table
+``u_clusterer/handoff_open``             37       78.8        2                 27       58.3        the rank rows of one half
+``u_clusterer/total_dz``                 97       32.9        8                 20       34.8        the dz sums of two entries
+``u_clusterer/total_opened``             61       73.7        2 and original    27       64.5        the low and high byte of the dz sum
+``u_clusterer/total_hit``                39       281.0       2 and original    16       279.4       the low and high byte of the dz sum
+``u_clusterer/update_x, _y, _z``         --       --          1 each            17       39.1        the sixteen entry position registers
+``u_axil_regs/tm_bank``                  134      97.6        8 and original    18       162.1       one nibble of the tree-memory read mux
+``u_axil_regs/state[5]``                 38       1288.9      1 (tree_reply)    26       1332.0      the upper half of the read data
+=======================================  =======  ==========  ================  =======  ==========  ======================================================
 
-Rows with "--" in the r08 columns were under 33 there and were copied because the netlist count of the changed RTL put them at 29 to 34. Rows with "--" in the netlist column keep their original names for the copies or are spread over registers whose names the netlist count does not group; every flop of the r09 netlist is at 26 sinks or fewer (``u_lane/side_s21`` and a product register of the radius square, both not copied).
+Rows with "--" in the r08 columns were under 33 there and were copied because the netlist count of the changed RTL put them at 29 to 34. Every flop of the r09 netlist was at 26 sinks or fewer.
 
-On the global-route database of r09 (commit ``cbce3ae``), after the tree, repair and hold buffers, the same check passed with every one of the 19,519 flops at 27 sinks or fewer. The worst two are again ``u_lane/side_s21`` and a product register of the radius square. The routed figures and slacks of each copy come with the first r09 layout that completes the ECO and sign-off; none is in this table yet.
+On r11 the fanout check passed with every one of the 19,518 flops at 27 sinks or fewer. The worst is ``u_lane/side_s21`` (27), which was not copied. The worst copy slack, 5.8 ps, is on the lane's cluster-entry compare registers (``xv_pipe[38]``, ``yv_pipe[38]``, ``v_z``), which lie on the design's critical paths. The same table on r10 (commit ``33c37b2``) gave worst sinks within three of r11's in every row.
+
+The state register's copy ``u_enumerator/state`` counts 6 flops on r11, against 7 on r10, because the state now keeps the RTL's binary code (commit ``18efb20``). The ``u_axil_regs/state[5]`` row takes the one-hot bit with 26 sinks as the recoded tree-access state, which follows from its loads and not from a proof.
 
 Cost
 ----
@@ -93,3 +95,4 @@ Checks on the changed RTL
 -------------------------
 
 ``signoff run signoff/dvf.toml --only lock,design,bench`` passed (16 of 16 bench items, figures 504, 960 and 38), ``--only coverage`` passed, and ``tb/run_xcheck.sh`` passed. Equivalence, the rtl check, gatesim and mutants run in the full sign-off of the closure run and have not run on this RTL yet.
+

@@ -46,10 +46,10 @@ Trigger and lane give the shortest and the longest latency, which are equal in e
 
 The RTL with the cloned registers (commit ``2b80b69``) was run again through ``signoff run signoff/dvf.toml --only lock,design,bench,coverage,mutants`` at commit ``908cbc5``. Its bench passed 16 of 16 items, and every run printed the same counts as the table above, 223 words and 54,350 pairs in all.
 
-Netlists of r10
+Netlists of r11
 ---------------
 
-Sign-off's gatesim check of run r10 (commit ``33c37b2``, the cloned RTL) ran the current bench on the synthesized netlist and on the final netlist, each from four starts (three random, all ones), and passed all 24 items. The logs of each netlist sum to:
+Sign-off's gatesim check of run r11 (commit ``8557073``, the cloned RTL from an empty build folder) ran the current bench on the synthesized netlist and on the final netlist, each from four starts (three random, all ones), and passed all 24 items. The logs of each netlist sum to:
 
 ==================  =========  ==========
 figure              synthesis  final
@@ -64,7 +64,7 @@ lane latency        38         38
 failed checks       0          0
 ==================  =========  ==========
 
-Each start repeats the RTL table above exactly: 223 words, 70 events with 496 pairs, 5 breach words and 54,350 pairs, every word at 960 cycles and every pair range at 38. The workload run on the final netlist printed, from each start:
+The r10 netlists (commit ``33c37b2``) gave the same sums in every row. Each start repeats the RTL table above exactly: 223 words, 70 events with 496 pairs, 5 breach words and 54,350 pairs, every word at 960 cycles and every pair range at 38. The workload run on the final netlist printed, from each start:
 
 .. code-block:: text
 
