@@ -41,7 +41,7 @@ The plan was read against the requirements by working concrete cases through it.
      - medium
      - With two lanes, lane 1 has no anchor and two vertices a cycle reach a one-a-cycle clusterer
      - Per-lane anchor FIFO and flag, port B returns j and j + 1, the clusterer merges two a cycle
-     - first synthesis at ``LANES`` = 1 and 2; the chosen value passes every run
+     - first synthesis at ``LANES`` = 1 and 2 (r00); the chosen value passes every run
    * - R7
      - medium
      - The kit's SRAM models OR writes into the old word, so a wrapped queue returns a wrong partner
@@ -51,7 +51,7 @@ The plan was read against the requirements by working concrete cases through it.
      - medium
      - Two slots a word give two latencies, and a 12-bit product in one stage is over the cycle
      - Lane latency counted from the queue's output register, 38 stages, two stages a product
-     - ``workload`` reads ``LANE_LATENCY`` (38 for every pair); placed timing at SS
+     - ``workload`` reads ``LANE_LATENCY`` (38 for every pair); sign-off timing at SS on r11 (+1.4 ps)
    * - R9
      - low
      - A tree write during ``rst_n`` completes and gets SLVERR
@@ -61,12 +61,12 @@ The plan was read against the requirements by working concrete cases through it.
      - low
      - The reset synchronizers cannot both clear asynchronously and be scan flops
      - Kit flop with a clear, left out of the chains and listed
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain (``make check-scan-shift``, r11)
    * - R11
      - low
      - In ``shift`` the trigger and ``tready`` ports have no output delay
      - The shift SDC constrains every port against the shift clock
-     - ``signoff run --early`` in both modes
+     - ``signoff run --early`` in both modes (CI, on the placed database)
    * - R12
      - low
      - A ``tlast`` to ``tready`` path leaves 40 ps of wire

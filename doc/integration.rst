@@ -1,7 +1,7 @@
 Chocorua-DVF chip-top integration
 =================================
 
-Chocorua-DVF reaches the correlator top as a hard macro (cell ``dvf``) of 191.16 x 191.16 um on ASAP7, with its seven SRAM macros inside. Every figure comes from run r08, the routed layout of commit ``22ff84c``, and from that layout's full sign-off run, unless another run is named. The block is not signed off, and the r08 views carry its open items (see Known limits and open items).
+Chocorua-DVF reaches the correlator top as a hard macro (cell ``dvf``) of 191.16 x 191.16 um on ASAP7, with its seven SRAM macros inside. Every figure comes from run r11, the routed layout of commit ``8557073`` built from an empty build folder, and from that layout's full sign-off run, unless another run is named. The block is not signed off: sign-off passes every check but mutants (see Known limits and open items).
 
 Outline and pins
 ----------------
@@ -43,37 +43,37 @@ The supply pins are the M9 straps, 1.6 um wide and running from y 2.151 to 189.0
 
 The top joins the grid at these pins. The abstract obstructs all of M8 and M9 over the block, so the top's wiring there can only land on the pin shapes, either as straps laid on them or through V9 from Pad-layer straps above.
 
-Sign-off's static IR drop on r08 was 1.13% on VDD and 1.25% on VSS (8.78 mV) at the workload's power at TT, with the nine M9 pin shapes of each net as ideal sources. The budget is 3% per rail, so at 0.7 V the top's grid may lose up to 1.87% (13.1 mV) on VDD and 1.75% (12.2 mV) on VSS before our pins. A top that feeds the straps at only a few points adds drop along them, and that drop counts against the top's share.
+Sign-off's static IR drop on r11 was 0.79% on VDD (5.5 mV) and 0.95% on VSS (6.65 mV) at the workload's power at TT, with the nine M9 pin shapes of each net as ideal sources. The budget is 3% per rail, so at 0.7 V the top's grid may lose up to 2.21% (15.5 mV) on VDD and 2.05% (14.35 mV) on VSS before our pins. A top that feeds the straps at only a few points adds drop along them, and that drop counts against the top's share.
 
-The workload run gave 70.5 mW at TT, about 101 mA at 0.7 V. Of that, 49.5 mW is internal, 12.9 mW switching and 1.0 mW leakage, the clock network takes 13.4 mW and the SRAMs 29.1 mW. The SRAMs' share rests on their stated figures, so the power is an estimate.
+The workload run gave 80.1 mW at TT, about 114 mA at 0.7 V. Of that, 56.9 mW is internal, 15.2 mW switching and 1.0 mW leakage, the clock network takes 18.1 mW and the SRAMs 29.1 mW. The SRAMs' share rests on their stated figures, so the power is an estimate.
 
 Clocks
 ------
 
 ``clk`` runs at 891 ps (1.122 GHz). ``axil_clk`` is ``clk`` divided by two at the top, 1,782 ps, and its rising edges must fall on every second rising edge of ``clk`` at our pins. The two are timed together, with no synchronizer between them, and both SDC clocks start with a rising edge at 0 on their ports.
 
-Skew between the two clock pins shifts every register path between the clocks. The hand-off check reads these worst slacks on the register paths between the clocks in ``func`` (r08, ps):
+Skew between the two clock pins shifts every register path between the clocks. The hand-off check reads these worst slacks on the register paths between the clocks in ``func`` (r11, ps):
 
 ======  ==============================  ==============================
 corner  ``clk`` to ``axil_clk``         ``axil_clk`` to ``clk``
         setup / hold                    setup / hold
 ======  ==============================  ==============================
-SS      252.5 / 87.4                    75.0 / 66.1
-FF      409.9 / 36.4                    425.6 / 24.0
+SS      145.6 / 100.8                   119.3 / 83.7
+FF      381.5 / 33.8                    443.8 / 21.6
 ======  ==============================  ==============================
 
-So ``axil_clk`` may reach its pin at most 36.4 ps after ``clk`` reaches its own, and at most 24.0 ps before, both bound by hold at FF. These slacks already include the block's 8 ps hold and 27 ps setup uncertainty, and leave nothing for the top's own margin.
+So ``axil_clk`` may reach its pin at most 33.8 ps after ``clk`` reaches its own, and at most 21.6 ps before, both bound by hold at FF. These slacks already include the block's 8 ps hold and 27 ps setup uncertainty, and leave nothing for the top's own margin.
 
 The Liberty views carry the block's clock-tree latency as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, with the SDC's 5% derates (rising edge, ps):
 
 ============  ========  ========  ========  ========
 clock         SS min    SS max    FF min    FF max
 ============  ========  ========  ========  ========
-``clk``       311.8     395.8     199.5     260.9
-``axil_clk``  376.4     396.9     228.1     243.6
+``clk``       298.4     401.5     191.7     264.5
+``axil_clk``  339.1     364.6     209.9     235.7
 ============  ========  ========  ========  ========
 
-Sign-off measured the mean arrival at the registers as 360 ps (SS) and 228 ps (FF) for ``clk``, and 392 ps and 240 ps for ``axil_clk``. The top's tree must take our clock pins as sinks with this insertion delay, so that top registers on our ports are clocked with ours.
+Sign-off measured the mean arrival at the registers as 359 ps (SS) and 227 ps (FF) for ``clk``, and 359 ps and 225 ps for ``axil_clk``. The top's tree must take our clock pins as sinks with this insertion delay, so that top registers on our ports are clocked with ours.
 
 In ``shift`` the tester drives both clock ports at 250 MHz (4 ns) together.
 
@@ -94,7 +94,7 @@ The bounds are ``set_max_delay -ignore_clock_latency`` from the pin, and neither
 Port budgets
 ------------
 
-A budget is the delay outside the block, counted from the mean clock arrival at the block's registers. Each hand-off SDC names the register nearest that mean at its corner as the ``-reference_pin``. Every port register lies within 20 ps of its clock's mean arrival (sign-off, limit 44.6 ps). The minimum delay is 0 for every port.
+A budget is the delay outside the block, counted from the mean clock arrival at the block's registers. Each hand-off SDC names the register nearest that mean at its corner as the ``-reference_pin``. Every port register lies within 27 ps of its clock's mean arrival (sign-off, limit 44.6 ps). The minimum delay is 0 for every port.
 
 ===========================================  ============  =============  ==============
 ports                                        clock         ``func`` (ps)  ``shift`` (ps)
@@ -119,19 +119,19 @@ Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The scan flops (SDFHx1)
 =====  ============  =====  ==========
 chain  clock         flops  inverting
 =====  ============  =====  ==========
-0      ``clk``       2,300  no
-1      ``clk``       2,299  yes
-2      ``clk``       2,300  no
-3      ``axil_clk``  180    no
-4      ``clk``       2,299  yes
-5      ``clk``       2,299  yes
-6      ``clk``       2,299  yes
-7      ``clk``       2,299  yes
+0      ``clk``       2,760  no
+1      ``clk``       2,760  no
+2      ``clk``       2,759  yes
+3      ``clk``       2,759  yes
+4      ``axil_clk``  197    yes
+5      ``clk``       2,759  yes
+6      ``clk``       2,759  yes
+7      ``clk``       2,759  yes
 =====  ============  =====  ==========
 
-To shift, the tester sets ``scan_en`` and ``scan_mode`` high, holds both resets inactive and clocks both clock ports together at 250 MHz. The longest chain takes 2,300 cycles, 9.2 us, to load. ``scan_en`` is also the test enable of every clock gate, so the gates stay open while the chains shift. The chains hold 16,275 flops. The six flops with a clear, the first stages of the reset synchronizers, are in no chain. ``dvf_scan_chains.tsv`` gives every flop's chain, clock and position counted from ``scan_in``.
+To shift, the tester sets ``scan_en`` and ``scan_mode`` high, holds both resets inactive and clocks both clock ports together at 250 MHz. The longest chain takes 2,760 cycles, 11.04 us, to load. ``scan_en`` is also the test enable of every clock gate, so the gates stay open while the chains shift. The chains hold 19,512 flops. The six flops with a clear, the first stages of the reset synchronizers, are in no chain. ``dvf_scan_chains.tsv`` gives every flop's chain, clock and position counted from ``scan_in``.
 
-On r08 the scan chain check and the shift simulation of the final netlist passed for all eight chains. There is no SDC for capture (``scan_mode`` high, ``scan_en`` low), and no test patterns or fault coverage come with the block.
+On r11 the scan chain check and the shift simulation of the final netlist passed for all eight chains. There is no SDC for capture (``scan_mode`` high, ``scan_en`` low), and no test patterns or fault coverage come with the block.
 
 Views
 -----
@@ -144,7 +144,7 @@ FF       0.77 V, 0 C     ``dvf_ff.lib``   ``dvf_ff.spef``  ``dvf_func_ff.sdc``, 
 =======  ==============  ===============  ===============  ===========================================
 
 - Each Liberty view is written by ``write_timing_model`` in an OpenROAD session with only its own corner loaded, because with both loaded the FF view takes the SS clock-to-output delays. The views are of ``func`` only, with ``scan_en`` and ``scan_mode`` held at 0, and are written without the input driving cell, so the top applies its own drivers. The hand-off turns their ``VDD`` and ``VSS``, which the writer gives as plain input pins, into ``pg_pin`` groups at the library's voltage, and adds the semicolon that the writer leaves out after the area.
-- The Liberty area (18,862.5 um²) is the sum of cell and macro areas. The footprint is the LEF's 36,542 um².
+- The Liberty area (20,526.8 um²) is the sum of cell and macro areas. The footprint is the LEF's 36,542 um².
 - The kit has one set of RC extraction rules, so ``dvf_ss.spef`` and ``dvf_ff.spef`` are the same extraction under two names.
 - Sign-off chooses the port budgets' reference registers at each corner on its own, so there is one SDC for each mode and corner. Each is the project's SDC evaluated on the final database with its SPEF and written back by ``write_sdc``, so plain OpenSTA reads it with the netlist and without the sign-off tool's ``sdc.tcl``. Times are in ps and capacitances in fF, and its ``set_units`` line makes a reader in other units warn.
 - In ``shift``, with ``SE`` held at 1, OpenSTA passes no clock through the clock gates as long as their CLK to GCLK arc in the kit's SEQ Liberty carries its ``when`` condition. An OpenROAD session on r08 at SS then left 9,146 endpoints unconstrained and chose other reference registers. The SDC generator and the check therefore read a run-time copy of the SEQ Liberty without that condition, as sign-off does, and a top that times ``shift`` must do the same. In ``func`` the kit's own files gave the same reference registers and worst slack (r08, SS), so the Liberty views are not affected.
@@ -152,28 +152,28 @@ FF       0.77 V, 0 C     ``dvf_ff.lib``   ``dvf_ff.spef``  ``dvf_func_ff.sdc``, 
 Hand-off files
 --------------
 
-``make handoff`` writes the files into ``handoff`` in the build folder, and its work files and logs into ``handoff_work``. On r08 it took 7 to 9 minutes at four threads, most of it in the four SDC sessions (about 2 minutes and 1.9 GB each). ``make handoff-check`` then took 6.5 minutes.
+``make handoff`` writes the files into ``handoff`` in the build folder, and its work files and logs into ``handoff_work``. On r11 it took 6.5 minutes at four threads, beside the sign-off run, most of it in the four SDC sessions (about 1.5 minutes and 2.2 GB each). ``make handoff-check`` then took 4.7 minutes.
 
 =============================  ==========================================================  ==================================================  ===========
-file                           contents                                                    made by                                             bytes (r08)
+file                           contents                                                    made by                                             bytes (r11)
 =============================  ==========================================================  ==================================================  ===========
-``dvf.gds``                    layout, SRAM cells empty                                    copy of the finish stage's GDS                      154,625,584
+``dvf.gds``                    layout, SRAM cells empty                                    copy of the finish stage's GDS                      167,012,208
 ``dvf.lef``                    abstract, keep-out open                                     views stage, then ``flow/handoff_lef.py``           49,086
-``dvf_ss.lib``                 timing model at SS                                          views stage, then ``flow/handoff_liberty.py``       212,980
-``dvf_ff.lib``                 timing model at FF                                          views stage, then ``flow/handoff_liberty.py``       212,550
-``dvf.v``                      netlist, no fill, decap or tap cells (105,927 instances)    copy of the finish stage's netlist                  25,349,848
-``dvf_pg.v``                   netlist with supply pins and every instance (254,052)       ``flow/handoff_odb.tcl``                            38,200,642
-``dvf_ss.spef``                parasitics                                                  copy of the finish stage's SPEF                     152,567,655
-``dvf_ff.spef``                parasitics, the same extraction                             copy of the finish stage's SPEF                     152,567,655
-``dvf_func_ss.sdc``            ``func`` constraints at SS                                  ``flow/handoff_sdc.tcl``                            139,814
-``dvf_func_ff.sdc``            ``func`` constraints at FF                                  ``flow/handoff_sdc.tcl``                            132,580
-``dvf_shift_ss.sdc``           ``shift`` constraints at SS                                 ``flow/handoff_sdc.tcl``                            140,436
-``dvf_shift_ff.sdc``           ``shift`` constraints at FF                                 ``flow/handoff_sdc.tcl``                            133,168
-``dvf_scan_chains.tsv``        chain order                                                 copy of the scan stitch stage's list                1,004,680
+``dvf_ss.lib``                 timing model at SS                                          views stage, then ``flow/handoff_liberty.py``       212,988
+``dvf_ff.lib``                 timing model at FF                                          views stage, then ``flow/handoff_liberty.py``       212,531
+``dvf.v``                      netlist, no fill, decap or tap cells (115,282 instances)    copy of the finish stage's netlist                  27,287,032
+``dvf_pg.v``                   netlist with supply pins and every instance (302,665)       ``flow/handoff_odb.tcl``                            42,893,939
+``dvf_ss.spef``                parasitics                                                  copy of the finish stage's SPEF                     165,538,045
+``dvf_ff.spef``                parasitics, the same extraction                             copy of the finish stage's SPEF                     165,538,045
+``dvf_func_ss.sdc``            ``func`` constraints at SS                                  ``flow/handoff_sdc.tcl``                            139,166
+``dvf_func_ff.sdc``            ``func`` constraints at FF                                  ``flow/handoff_sdc.tcl``                            136,784
+``dvf_shift_ss.sdc``           ``shift`` constraints at SS                                 ``flow/handoff_sdc.tcl``                            139,788
+``dvf_shift_ff.sdc``           ``shift`` constraints at FF                                 ``flow/handoff_sdc.tcl``                            137,400
+``dvf_scan_chains.tsv``        chain order                                                 copy of the scan stitch stage's list                1,192,554
 ``SHA256SUMS``                 a digest of every file above                                ``make handoff``                                    1,021
 =============================  ==========================================================  ==================================================  ===========
 
-``dvf.v`` is the finish stage's netlist of the database whose layout sign-off's lvs traced, and sign-off's own export of that database is identical to it byte for byte. It serves simulation and a top's netlist. ``dvf_pg.v`` adds the supply pins and the 148,125 fill, decap and tap cells that the GDS holds, for LVS at the top. Every file that the hand-off writes itself begins with a comment that names its generator, and only the generators are kept in the repository.
+``dvf.v`` is the finish stage's netlist of the database whose layout sign-off's lvs traced, and sign-off's own export of that database (r11) is identical to it byte for byte. It serves simulation and a top's netlist. ``dvf_pg.v`` adds the supply pins and the 187,383 fill, decap and tap cells that the GDS holds, for LVS at the top. Every file that the hand-off writes itself begins with a comment that names its generator, and only the generators are kept in the repository.
 
 Checks on the views
 -------------------
@@ -184,32 +184,33 @@ Checks on the views
 - in a plain OpenROAD session with the kit's technology LEF, ``dvf.lef`` and both Liberty views (one corner each), the LEF pins and the Liberty pins and buses equal ``dvf.v``'s ports in name, direction and bus range, ``VDD`` and ``VSS`` match ``dvf_pg.v``, every pin sits on the edge and layer of the pins table, the keep-out is open and free of pins, and a wrapper that instantiates ``dvf`` links with all 294 port bits,
 - for each mode and corner, plain ``sta`` reads the kit's Liberty of that corner (with the run-time SEQ copy), ``dvf.v``, the SPEF and the SDC. Any warning or error fails, apart from ``check_setup``'s note that the two resets have no input delay. Every driver with a load must have parasitics, and the worst setup and hold slack must be those of the session that wrote the SDC, within 0.5 ps.
 
-On r08 every part passed, with the sign-off report of the r08 run. Plain OpenSTA read the same worst slack as sign-off:
+On r11 every part passed, with the sign-off report of the r11 run. Plain OpenSTA read the same worst slack as sign-off:
 
 ======================  ============  ============
 mode and corner         setup (ps)    hold (ps)
 ======================  ============  ============
-``func``, SS            +8.8          -15.3
-``func``, FF            +266.2        -5.1
-``shift``, SS           +1,768.5      -15.3
-``shift``, FF           +2,058.5      -5.1
+``func``, SS            +1.4          +11.3
+``func``, FF            +243.1        +5.2
+``shift``, SS           +1,735.6      +11.3
+``shift``, FF           +2,026.3      +5.2
 ======================  ============  ============
 
 The ``func`` session at SS printed:
 
 .. code-block:: text
 
-      Found 1370 unannotated drivers, none of them with a load
-      setup slack 8.829 ps (generating session 8.829 ps)
-      hold slack -15.291 ps (generating session -15.291 ps)
-      crossing axil_clk clk max slack 75.017 ps
-      crossing axil_clk clk min slack 66.148 ps
-      crossing clk axil_clk max slack 252.539 ps
-      crossing clk axil_clk min slack 87.355 ps
+      Found 1630 unannotated drivers.
+      result unannotated_loaded 0
+      result setup 1.441
+      result hold 11.256
+      result crossing clk axil_clk max 145.609
+      result crossing clk axil_clk min 100.784
+      result crossing axil_clk clk max 119.276
+      result crossing axil_clk clk min 83.737
 
 The unannotated drivers are unread inputs and unused outputs, whose nets have no load and no wire.
 
-The check does not judge slack, so the hold misses pass it. ``make handoff-check-demo`` runs it on four broken copies (a LEF without ``scan_out[7]``, a missing FF view, an SDC naming a port that does not exist and an SDC that sources the sign-off tool's ``sdc.tcl``) and fails unless every one of them fails. On r08 all four failed, the SDC case with ``port 's_axis_trk_last' not found``.
+The check does not judge slack. ``make handoff-check-demo`` runs it on four broken copies (a LEF without ``scan_out[7]``, a missing FF view, an SDC naming a port that does not exist and an SDC that sources the sign-off tool's ``sdc.tcl``) and fails unless every one of them fails. On r11 all four failed, the SDC case with ``port 's_axis_trk_last' not found``.
 
 These were not checked:
 
@@ -223,12 +224,10 @@ No TT views are handed off, although sign-off also times TT.
 Known limits and open items
 ---------------------------
 
-- The block is not signed off. On r08 sign-off failed slack and clocks, and mutants is open.
-- Hold misses at two scan-input endpoints, ``scan_in[3]`` to ``u_axil_regs/cfg_score_threshold[12]`` by 15.3 ps at SS (6.8 ps at TT), and ``scan_in[1]`` to ``g_lane[0].u_lane/z2_s37[9]`` by 5.1 ps at FF. The r08 views and SDCs carry them.
-- Clock-pin slew of 61.4 ps at TT at 8 of 16,281 pins, against a limit of 60 ps.
-- The ECO now repairs both, but no routed layout carries the repairs yet. The closure run will write these views again from ``build/flow``, and every figure here must then be read again from its own hand-off check and sign-off run.
-- r10 (commit ``33c37b2``), the first layout of the cloned RTL, met setup and hold at every corner and clock-pin slew (57.2 ps at TT) in its sign-off run, but its rtl check failed on the enumerator's cloned registers, and no views have been built from it yet.
-- The netlist has changed since r08: commit ``2b80b69`` clones the broadcast and high-fanout registers (19,519 flops against 16,281), so the r08 netlist, SPEF, scan chain lengths and Liberty views do not describe the current RTL. The pins, outline, keep-out, supply grid and port budgets are unchanged.
+- The block is not signed off. Sign-off of r11 gives SIGNOFF OPEN: every check passes except mutants, where the benches catch 24 of 30 drawn mutants against the 26 required. Three survivors only change an idle SRAM read, which sign-off sets aside once a proof shows it, and those proofs stop at the installed command's 20 s CPU limit (``signoff/pending``). The views are those of a design that meets timing, slew, IR drop, DRC and LVS as sign-off judges them.
+- The hold margin is thin at FF: +5.2 ps on ``u_front_end/u_sorter`` inside the block, and +11.3 ps at SS from ``scan_in[4]``. The 8 ps hold uncertainty is already counted. No flat timing of the block inside a top has been run.
+- Setup at SS is met by 1.4 ps, with the SRAMs timed from their typical view.
+- Utilization on the frozen outline is 59.47%, against 54% at RTL freeze, because of the register clones (commit ``2b80b69``) and the tree, repair and hold buffers.
 - Slack, power and IR drop rest on the SRAMs' typical-only views, and are estimates.
 - The SRAM cells are empty in the GDS, because the kit's SRAM abstracts have no layout. The top's GDS merge must supply them, and the kit has none to give.
 - The monitor in the keep-out overlaps the block's outline (see Keep-out).

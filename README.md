@@ -4,43 +4,47 @@ Chocorua-DVF is the displaced-vertex engine of one Level-1 track-trigger correla
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of run r10, commit `33c37b2`, drawn by its finish stage (metal layers; the SRAM abstracts have no layout).
+The picture is the routed layout of run r11, commit `8557073`, drawn by its finish stage (metal layers; the SRAM abstracts have no layout).
 
 ## Status
 
-The design is **not signed off**. The RTL passes its bench against the reference model. r10 (commit `33c37b2`) is the first layout of the RTL with the cloned registers (see RTL freeze): routed with 0 router markers, through the ECO to GDS, and sign-off ran on it in full with `--record`. Setup and hold are met at every corner in both modes, and clock-pin slew is 57.2 ps at TT. 24 checks passed, among them drc, lvs, routing, gatesim, equiv, power, ir, slack and clocks (both of which failed only because their pending rows were stale, now removed). The rtl check failed: 426 registers of the enumerator's cloned selects and the two track-buffer chip enables do not prove or simulate equal to the RTL, cause not yet found, and mutants is open (`tool:`). In the same `make signoff` the own checks `bench-reads` and `bench-reads-demo` failed to build (fixed since, commit `1d9bf57`) and `checks-demo` showed that the clock report's slew rule passes its broken copy. Open items are listed in `signoff/pending`.
+The design is **not signed off**: sign-off gives SIGNOFF OPEN, with every check passed but mutants. r11 (commit `8557073`) is `make signoff SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder, run once from synthesis to GDS, ECO, chip-top views, own checks and `signoff run`. Its verdict line:
+
+    SIGNOFF OPEN dvf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check and its failing demonstration passed in the same run. Setup and hold are met at every corner in both modes, the rtl check proves every register and macro input of the final netlist against the RTL, and drc, lvs, routing, gatesim, equiv, power and ir pass. The one open item is mutants: the benches catch 24 of 30 drawn mutants against the 26 required. Three of the six survivors only change an idle SRAM read, which sign-off sets aside by a proof, but those proofs stop at a 20 s CPU limit in the installed `signoff` command, so the row's reason starts with `tool:` (`signoff/pending`). `make bench-reads` stands in for those three. The other three are not seen at any port in a bench run at `LANES` = 1, for the reasons that the row gives.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +3.4 ps (+163 at TT, +251 at FF), extracted, sign-off | r10, `33c37b2` |
-| hold, 8 ps uncertainty | met at every corner | +21.5 ps at SS, +11.7 at TT, +5.1 at FF | r10, `33c37b2` |
-| clock-pin slew | at most 60 ps at TT | 57.2 ps | r10, `33c37b2` |
-| port registers from the mean clock arrival | 44.6 ps | 19.2 ps (sign-off), 19.2 ps (own check) | r10, `33c37b2` |
-| `axil_clk` against `clk`, mean arrival at SS | -- | 4.7 ps early (r08: 32.3 ps late) | r10, `33c37b2` |
-| event interval | one event every 504 cycles | 504 | sign-off bench, r10 |
-| trigger latency | fixed, at most 1,000 cycles | 960 for every word: 223 words on the RTL, 892 on each netlist (four starts), 280 after 496-pair events | bench and gatesim, r10 |
-| lane latency | fixed, at most 40 cycles | 38 for every pair: 54,350 on the RTL, 217,400 on each netlist | bench and gatesim, r10 |
-| cells | about 50,000, ceiling 100,000 planned | 108,558 after synthesis (`LANES` = 1), 115,019 placed | r10 |
-| utilization | 54% at RTL freeze | 59.42% routed, with the register clones (+3.54 points) | r10 |
-| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r10 |
-| SLVT share | at most 25% of cells | 1.2% routed | r10 |
-| flop fanout | at most 32 sinks, routed | 27, counted through buffers (r08 before the clones: 295) | r10 |
-| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r10 |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 (open, `tool:`) | r10 |
-| power | -- | 80.3 mW at TT on the workload run (SRAMs from stated figures) | r10 |
-| IR drop | 3% per rail | 0.93% worst | r10 |
-| DRC, LVS | clean | clean (sign-off drc on 80 of 400 windows, lvs by tracing) | r10 |
-| RTL against final netlist | proved or simulated equal | 426 of 19,576 registers and 2 of 459 macro inputs differ (open) | r10 |
+| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +1.4 ps (+165 at TT, +243 at FF), extracted, sign-off | r11, `8557073` |
+| hold, 8 ps uncertainty | met at every corner | +11.3 ps at SS, +10.4 at TT, +5.2 at FF | r11, `8557073` |
+| clock-pin slew | at most 60 ps at TT | 55.7 ps | r11, `8557073` |
+| port registers from the mean clock arrival | 44.6 ps | 26.6 ps (sign-off, 190 registers), 13.4 ps (own check, scan ports aside) | r11, `8557073` |
+| `axil_clk` against `clk`, mean arrival at SS | -- | 0.5 ps late (r08: 32.3 ps late) | r11, `8557073` |
+| event interval | one event every 504 cycles | 504 | sign-off bench, r11 |
+| trigger latency | fixed, at most 1,000 cycles | 960 for every word: 223 words on the RTL, 892 on each netlist (four starts), 280 after 496-pair events | bench and gatesim, r11, `runs/latency.rst` |
+| lane latency | fixed, at most 40 cycles | 38 for every pair: 54,350 on the RTL, 217,400 on each netlist | bench and gatesim, r11, `runs/latency.rst` |
+| cells | about 50,000, ceiling 100,000 planned | 108,841 after synthesis (`LANES` = 1), 115,282 placed | r11, `8557073` |
+| utilization | 54% at RTL freeze | 59.47% routed, with the register clones (+3.54 points) | r11, `8557073` |
+| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r11 |
+| SLVT share | at most 25% of cells | 1.2% routed | r11, `8557073` |
+| flop fanout | at most 32 sinks, routed | 27, counted through buffers, at `u_lane/side_s21` (r08 before the clones: 295) | r11, `runs/cloned_registers.rst` |
+| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r11 |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 (open, `tool:`) | r11 |
+| power | -- | 80.1 mW at TT on the workload run (SRAMs from stated figures) | r11, `8557073` |
+| IR drop | 3% per rail | 0.95% worst (VSS), 0.79% VDD | r11, `8557073` |
+| DRC, LVS | clean | clean (sign-off drc on 80 of 400 windows, lvs by tracing) | r11, `8557073` |
+| RTL against final netlist | proved or simulated equal | 19,628 of 19,628 registers and 459 of 459 macro inputs proved | r11, `8557073` |
 
-Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates. The r10 figures are from its sign-off run, recorded in `runs/signoff.csv` (`runs/r10_route_eco.rst`); r10 reused r09's files up to scan stitching, so it is not yet a run from an empty build folder. The hand-off views have not been built from r10.
+Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates. The r11 figures are from its sign-off run, recorded in `runs/signoff.csv` (`runs/r11_clean_build.rst`). Synthesis to GDS ran at commit `18efb20`, and the clone was brought forward to `8557073` before the own checks. The commits between touch no stage input, so an empty-folder run at `8557073` repeats the same stages.
 
-![r09 placement by unit](runs/r09_units.png)
+![r11 placement by unit](runs/r11_units.png)
 
-The placed r09 database colored by unit (`make unit-image UNIT_ODB=build/flow/place.odb`): tracks enter on the west edge, pass the ingress, sorter and track buffer, the enumerator and the lane in the middle of the die, and the clusterer, cluster select and the four tree banks, and the trigger word leaves on the east edge.
+The placed r11 database colored by unit (`make unit-image UNIT_ODB=build/flow/place.odb`): tracks enter on the west edge, pass the ingress, sorter and track buffer, the enumerator and the lane in the middle of the die, and the clusterer, cluster select and the four tree banks, and the trigger word leaves on the east edge.
 
 ## RTL freeze
 
-The RTL was frozen at commit `2663ac6`, and the die side derived from that netlist at 54% utilization is 191.16 um. The floorplan check fails on any other outline. One RTL change has been made since, with its reason in its commit: commit `2b80b69` clones the broadcast and high-fanout registers, because the fanout check counted through buffers found 417 flops over 32 sinks on r08, up to 295 (`runs/flop_fanout_r08.txt`, `runs/cloned_registers.rst`). It adds 3,238 flops and 1,237 um2, 3.54 points of utilization on the frozen outline, which the floorplan check lists. The bench, coverage and the four-state check pass on it.
+The RTL was frozen at commit `2663ac6`, and the die side derived from that netlist at 54% utilization is 191.16 um. The floorplan check fails on any other outline. One RTL change has been made since, with its reason in its commit: commit `2b80b69` clones the broadcast and high-fanout registers, because the fanout check counted through buffers found 417 flops over 32 sinks on r08, up to 295 (`runs/flop_fanout_r08.txt`, `runs/cloned_registers.rst`). It adds 3,238 flops and 1,237 um2, 3.54 points of utilization on the frozen outline, which the floorplan check lists. The bench, coverage and the four-state check pass on it. Synthesis keeps the enumerator's state and its probe copy in the RTL's binary code (commit `18efb20`), because a one-hot state beside a binary copy left the rtl check unable to pair them.
 
 ## Test command
 
@@ -55,7 +59,7 @@ The RTL was frozen at commit `2663ac6`, and the die side derived from that netli
 | check | target | rule |
 |---|---|---|
 | floorplan | `check-floorplan-final` | frozen die; utilization 54% at RTL freeze plus the listed area of each later RTL change (clones: +3.54 points), +- 2; keep-out, pin sides, macro orientation |
-| flop fanout | `check-flop-fanout` | no flop drives more than 32 sinks |
+| flop fanout | `check-flop-fanout` | no flop drives more than 32 sinks; `make clone-table` gives the worst copy of each cloned register |
 | Vt mix | `check-vt-mix` | SLVT at most 25% of cells |
 | clock report | `check-clock-report` | skew and insertion delay at the port registers; worst clock-pin slew at SS, TT and FF, at most 60 ps at TT |
 | layers | `check-layers` | signals on M7 at most, M8 and M9 for power |
@@ -68,7 +72,7 @@ The RTL was frozen at commit `2663ac6`, and the die side derived from that netli
 
 ## Hand-off
 
-`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on four broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r08 every part of the check passed; the file list with sizes is in the integration notes.
+`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on four broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r11 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes is in the integration notes.
 
 ## Release
 
