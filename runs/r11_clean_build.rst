@@ -92,3 +92,16 @@ Sign-off's port register offset (26.6 ps against 44.6) counts 190 registers of `
 The rtl check proved all 19,628 register next states and 459 macro inputs. The only item that is not passed is mutants, 24 of 30 against 26, whose ``tool:`` row stands with what was seen again on this run (``signoff/pending``). Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 Not run or not judged here: the sign-off drc deck ran on 80 of the die's 400 windows, as sign-off draws them, and there is no LVS deck for the kit (sign-off traces the metal to the cells' pins). The utilization check passed with 0.07 points to spare.
+
+Release run
+-----------
+
+``signoff run signoff/dvf.toml --release`` ran once on the r11 build (commit ``8557073``, 25 minutes) and gave the same items as the sign-off run, with the record check passed (18 of 18 figures within 2% of ``runs/signoff.csv``). At a release the open mutants row counts as failed:
+
+.. code-block:: text
+
+    FAIL  mutants      1 of 2 items passed, 868 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL dvf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff``, ``make handoff-check`` and ``make handoff-check-demo`` then ran on the same build: the check passed every part (files, pins, and plain OpenSTA in both modes at SS and FF reading the sign-off slacks exactly), and its four broken copies all failed.

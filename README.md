@@ -76,7 +76,11 @@ The RTL was frozen at commit `2663ac6`, and the die side derived from that netli
 
 ## Release
 
-There is no release yet. Release 1.0 is to be taken on the commit whose clean-checkout `make signoff` gives the release figures, with `signoff run signoff/dvf.toml --release` run once on that build.
+Release 1.0 is commit `8557073`, whose clean-checkout `make signoff` is run r11 and gave every figure in the target table. `signoff run signoff/dvf.toml --release` was run once on that build:
+
+    SIGNOFF FAIL dvf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release admits no open item, so the mutants row that sign-off holds open counts as a failure there, and the record check passed against `runs/signoff.csv`. The block is released to the chip top as **not signed off**, for that one reason (see Status). The hand-off is `make handoff` on the r11 build: `dvf.gds`, `dvf.lef`, `dvf_ss.lib`, `dvf_ff.lib`, `dvf.v`, `dvf_pg.v`, `dvf_ss.spef`, `dvf_ff.spef`, an SDC for each of `func` and `shift` at SS and FF, `dvf_scan_chains.tsv` and `SHA256SUMS`. Their sizes are listed in the integration notes, and `make handoff-check` passed on them.
 
 ## Tools
 
