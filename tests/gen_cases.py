@@ -855,7 +855,8 @@ def centre_track(rng, table, centre, z0, slope):
 
 
 def gen_limits():
-    # pairs next to a step of the reciprocal root, then wide clusters whose dz sum clamps
+    # pairs next to a step of the reciprocal root, a pair whose a clamps, then wide clusters
+    # whose dz sum clamps
     case = Case("limits", 1414, cuts=(0, 15, 16384), z0_window=2047, vertex_dz=4095,
                 cluster_xy=4095, cluster_z=4095)
     rng = case.rng
@@ -868,6 +869,14 @@ def gen_limits():
                            centre_track(rng, table, partner, z0 + rng.randint(1, 200),
                                         rng.randint(-40, 40))])
         first += 504
+
+    # Nested circles with centres a few units apart drive a far past its clamp at 8191.
+    # The anchor sits in the corner and the axis runs at 45 degrees, so the vertex stays
+    # inside the x and y range.
+    case.event(first, [model.pack_track(valid=1, rinv=magnitude, phi0=96 * 16, z0=2 * z0,
+                                        d0=4 * offset, quality=7)
+                       for magnitude, offset, z0 in ((360, 0, 100), (362, 2, 101))])
+    first += 504
     steps = len(case.kinds) - 1
 
     for _ in range(2):
