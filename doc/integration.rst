@@ -224,7 +224,7 @@ No TT views are handed off, although sign-off also times TT.
 Known limits and open items
 ---------------------------
 
-- The block is not signed off. Sign-off of r11 gives SIGNOFF OPEN: every check passes except mutants, where the benches catch 24 of 30 drawn mutants against the 26 required. Three survivors only change an idle SRAM read, which sign-off sets aside once a proof shows it, and those proofs stop at the installed command's 20 s CPU limit (``signoff/pending``). The views are those of a design that meets timing, slew, IR drop, DRC and LVS as sign-off judges them.
+- The block is not signed off. Sign-off of r11 gives SIGNOFF OPEN: every check passes except mutants, where the benches caught 24 of 30 drawn mutants against the 26 required (25 with a bench event added since). Two survivors over all modules and one in control logic only change an idle SRAM read, which sign-off sets aside once a proof shows it, and those proofs stop at the installed command's 20 s CPU limit (``signoff/pending``). The views are those of a design that meets timing, slew, IR drop, DRC and LVS as sign-off judges them.
 - The hold margin is thin at FF: +5.2 ps on ``u_front_end/u_sorter`` inside the block, and +11.3 ps at SS from ``scan_in[4]``. The 8 ps hold uncertainty is already counted. No flat timing of the block inside a top has been run.
 - Setup at SS is met by 1.4 ps, with the SRAMs timed from their typical view.
 - Utilization on the frozen outline is 59.47%, against 54% at RTL freeze, because of the register clones (commit ``2b80b69``) and the tree, repair and hold buffers.

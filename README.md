@@ -12,7 +12,7 @@ The design is **not signed off**: sign-off gives SIGNOFF OPEN, with every check 
 
     SIGNOFF OPEN dvf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every own check and its failing demonstration passed in the same run. Setup and hold are met at every corner in both modes, the rtl check proves every register and macro input of the final netlist against the RTL, and drc, lvs, routing, gatesim, equiv, power and ir pass. The one open item is mutants: the benches catch 24 of 30 drawn mutants against the 26 required. Three of the six survivors only change an idle SRAM read, which sign-off sets aside by a proof, but those proofs stop at a 20 s CPU limit in the installed `signoff` command, so the row's reason starts with `tool:` (`signoff/pending`). `make bench-reads` stands in for those three. The other three are not seen at any port in a bench run at `LANES` = 1, for the reasons that the row gives.
+Every own check and its failing demonstration passed in the same run. Setup and hold are met at every corner in both modes, the rtl check proves every register and macro input of the final netlist against the RTL, and drc, lvs, routing, gatesim, equiv, power and ir pass. The one open item is mutants: in r11 the benches caught 24 of 30 drawn mutants against the 26 required, and 25 since a bench event that drives the lane's clamp of a was added to the limits case. Two of the five survivors over all modules, and the one survivor in control logic, only change an idle SRAM read, which sign-off sets aside once a proof shows it. Those proofs stop at a 20 s CPU limit in the installed `signoff` command, so the row's reason starts with `tool:` (`signoff/pending`), and `make bench-reads` stands in for those three. Of the other three, two are not seen at any port in a bench run at `LANES` = 1, for the reasons that the row gives, and one is bit 28 of the event counter, which needs 2^28 events.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Every own check and its failing demonstration passed in the same run. Setup and 
 | SLVT share | at most 25% of cells | 1.2% routed | r11, `8557073` |
 | flop fanout | at most 32 sinks, routed | 27, counted through buffers, at `u_lane/side_s21` (r08 before the clones: 295) | r11, `runs/cloned_registers.rst` |
 | line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r11 |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 (open, `tool:`) | r11 |
+| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 in r11; 25 of 30 with the clamp event added to the limits case since (open, `tool:`) | r11; test command |
 | power | -- | 80.1 mW at TT on the workload run (SRAMs from stated figures) | r11, `8557073` |
 | IR drop | 3% per rail | 0.95% worst (VSS), 0.79% VDD | r11, `8557073` |
 | DRC, LVS | clean | clean (sign-off drc on 80 of 400 windows, lvs by tracing) | r11, `8557073` |
