@@ -76,7 +76,7 @@ The RTL was frozen at commit `2663ac6`, and the die side derived from that netli
 
 ## Release
 
-Release 1.0 is commit `8557073`, whose clean-checkout `make signoff` is run r11 and gave every figure in the target table. `signoff run signoff/dvf.toml --release` was run once on that build:
+Release 1.0 is commit `8557073`, whose clean-checkout `make signoff` is run r11 and gave the sign-off figures of the target table. `signoff run signoff/dvf.toml --release` was run once on that build:
 
     SIGNOFF FAIL dvf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
