@@ -28,7 +28,7 @@ OPENROAD := BUILD=$(BUILD) SDC=$(SDC_FUNC) FLOW_HOME=$(FLOW_HOME) DIE_SIDE=$(DIE
   /usr/bin/time -f 'Elapsed %e s, peak %M kB' openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan pdn scan scan-stitch cts groute route eco finish place signoff xcheck xcheck-demo check-floorplan-final check-floorplan check-floorplan-demo place-image unit-image \
-  bench-reads bench-reads-demo latency-demo \
+  bench-reads bench-reads-demo latency-demo bench-enables-demo \
   kit-models sim model clean FORCE
 all: place
 
@@ -113,9 +113,9 @@ xcheck-demo:
 	fi
 
 # Every enabled SRAM read paired with the edge that takes its data, over every
-# bench run, and the two failing cases: broken chip enables and latencies
-# expected one cycle late.
-bench-reads bench-reads-demo latency-demo:
+# bench run on the RTL, and the failing cases: broken chip enables, latencies
+# expected one cycle late, and sign-off's bench on copies with broken enables.
+bench-reads bench-reads-demo latency-demo bench-enables-demo:
 	OUT=$(BUILD)/bench-checks FLOW_HOME=$(FLOW_HOME) tb/run_bench_checks.sh $(subst bench-,,$@)
 
 # SIGN-OFF
@@ -123,7 +123,7 @@ bench-reads bench-reads-demo latency-demo:
 # on the routed layout. The target fails if any of them fails.
 SIGNOFF_ARGS ?=
 own_checks = checks checks-demo check-floorplan-final check-floorplan-demo xcheck xcheck-demo \
-  bench-reads bench-reads-demo latency-demo
+  bench-reads bench-reads-demo latency-demo bench-enables-demo
 signoff: $(BUILD)/final.gds views
 	@failed=""; \
 	for target in $(own_checks); do \

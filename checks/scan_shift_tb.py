@@ -76,6 +76,10 @@ def main():
 
   dvf dut (.*);
 
+  // Shifting loads random bits into every flop, so the SRAMs see random enables
+  // here. Their models' access checks judge functional runs only.
+  initial $assertoff;
+
   // PATTERN
   bit pattern [{CHAIN_PORTS}][CYCLES + 1];
   initial begin

@@ -1,7 +1,7 @@
 Chocorua-DVF design review
 ==========================
 
-The plan was read against the requirements by working concrete cases through it. A second reading added six cases (S1 to S6). Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+The plan was read against the requirements by working concrete cases through it. A second reading added six cases (S1 to S6), and the mutants check later showed a seventh (S7). Each row gives the failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,8 @@ The plan was read against the requirements by working concrete cases through it.
      - A 129-beat event meets both the breach rule and the drop-past-128 rule, which disagree
      - One rule: the event is discarded whole, its error word timed from the ``tlast`` handshake
      - ``breach``
+   * - S7
+     - low
+     - The pair queue's chip enable, or a track buffer's, held high while the macro is idle reads it on every idle edge and draws read power that the IR drop budget does not take. No output changes, so no bench run saw it
+     - The specification's Memory accesses gives each SRAM's enabled edges; the overwrite models fail any other enabled edge at their own pins, so the RTL, each mutant and both netlists are judged alike
+     - every bench run on the RTL and on both netlists (sign-off's bench and gatesim); ``make bench-enables-demo``; r12's mutants figure

@@ -369,6 +369,26 @@ macro                um          count  use
 
 All are single-port and clocked by ``clk``. A read returns the old word, and a write replaces the whole word. The kit's behavioural models are stubs or OR each write into the old word, so the project has its own overwrite models (``macros/``). Their views are typical only, 218 ps clock to output and 50 ps setup and hold, so sign-off derates them by 10% and figures that rest on them are estimates.
 
+Memory accesses
+~~~~~~~~~~~~~~~
+
+Each macro's chip enable is high only at the edges below and low at every other edge, idle cycles and resets included. The macro powers that the IR drop budget takes (1.6 mW for the pair queue, 0.9 mW for each other macro) assume this.
+
+==================  ==============================================================  ====================================================================================
+macro               enabled edges                                                   where the read word goes
+==================  ==============================================================  ====================================================================================
+track buffer 0, 1   a write for each survivor that ingress writes to the buffer;    the register file takes it at the next edge as entry ``k``
+                    a read for each fill step ``k``, at hand-off address ``k``
+pair queue          a write on a write edge (every second edge) when a slot is      the output register takes the low slot at the next edge and the high slot one later
+                    staged or pushed; a read on each other edge while the queue
+                    holds a word not yet read
+tree banks 0 to 3   the walk, 240 reads on consecutive edges from word 0 (the       the walk takes every word at the next edge, as a node or a leaf;
+                    root of tree 0); a tree memory access over AXI4-Lite, two       a register read takes the first word at the second edge and leaves the second unused
+                    edges (one ``axil_clk`` cycle) at one address, read or write
+==================  ==============================================================  ====================================================================================
+
+It follows that a track buffer or pair queue word is read at most once after each write, so a second read of a word with no write between them is an enable outside these edges. A core reset ends a fill or a walk early, and what it leaves unread is never read. The walk and the tree memory accesses never meet, because an access is taken only while ``STATUS.drained`` is 1. The overwrite models (``macros/``) check these rules at their own pins, so every simulation that includes them judges them, from the RTL to the final netlist. Their checks start 16 ``clk`` edges after time zero, once a power-on reset of the minimum length has acted from any start state.
+
 Size
 ----
 

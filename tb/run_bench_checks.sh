@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Usage: tb/run_bench_checks.sh reads | reads-demo | latency-demo
+# Usage: tb/run_bench_checks.sh reads | reads-demo | latency-demo | enables-demo
 #   reads         every bench run on the RTL with each SRAM read paired with its use
 #   reads-demo    the same on a copy with broken SRAM chip enables, where every check must fire
 #   latency-demo  the workload run expecting every latency one cycle longer, which must fail
+#   enables-demo  sign-off's bench check on copies of the project with broken SRAM enables,
+#                 where the SRAM models' access checks must fail every run
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,9 +19,95 @@ fail() {
 }
 
 case $mode in
-  reads | reads-demo | latency-demo) ;;
-  *) echo "usage: tb/run_bench_checks.sh reads | reads-demo | latency-demo" >&2; exit 2 ;;
+  reads | reads-demo | latency-demo | enables-demo) ;;
+  *) echo "usage: tb/run_bench_checks.sh reads | reads-demo | latency-demo | enables-demo" >&2; exit 2 ;;
 esac
+
+# ENABLE CHECKS UNDER SIGN-OFF
+# Each copy of the project breaks one set of SRAM enables in its wrappers, and
+# sign-off's bench check runs on it with its own output folder. Every run must
+# fail, first on an access check of the named macro model.
+if [[ $mode == enables-demo ]]; then
+  for tool in signoff python3 tar; do
+    command -v "$tool" >/dev/null || fail "$tool is not on PATH"
+  done
+  rm -rf "$out"
+  mkdir -p "$out"
+  out=$(cd "$out" && pwd)
+  failed=""
+  for copy in reads-demo queue-enable-high tree-enable-high tree-reads-cut; do
+    project=$out/$copy/project
+    mkdir -p "$project"
+    tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C "$project" || fail "$copy: the project was not copied"
+
+    case $copy in
+      reads-demo)
+        wrappers="dvf_sram_128x64 dvf_sram_256x128"
+        cut=1
+        model=fakeram7_128x64
+        ;;
+      queue-enable-high)
+        wrappers=dvf_sram_256x128
+        cut=0
+        model=fakeram_256x128
+        ;;
+      tree-enable-high)
+        wrappers=dvf_sram_256x32
+        cut=0
+        model=fakeram7_256x32
+        ;;
+      tree-reads-cut)
+        wrappers=""
+        cut=1
+        model=fakeram7_256x32
+        ;;
+    esac
+    for wrapper in $wrappers; do
+      sed -i -E "s/\.ce_in( *)\(ce\)/.ce_in\1(1'b1)/" "$project/rtl/$wrapper.sv"
+      grep -q "ce_in *(1'b1)" "$project/rtl/$wrapper.sv" || fail "$copy: the chip enable of $wrapper was not tied high"
+    done
+    if [[ $cut == 1 ]]; then
+      sed -i -E 's/\.ce_in( *)\(ce\)/.ce_in\1(ce \&\& addr[0])/' "$project/rtl/dvf_sram_256x32.sv"
+      grep -q 'ce_in *(ce && addr\[0\])' "$project/rtl/dvf_sram_256x32.sv" || fail "$copy: the reads of dvf_sram_256x32 were not cut"
+    fi
+
+    (cd "$project" && signoff run signoff/dvf.toml --only bench --out "$out/$copy/signoff") >"$out/$copy/signoff.log" 2>&1
+    status=$?
+    tail -n 1 "$out/$copy/signoff.log"
+    report=$out/$copy/signoff/report.json
+    [[ -r $report ]] || fail "$copy: sign-off wrote no report, see $out/$copy/signoff.log"
+    [[ $status -ne 0 ]] || failed="$failed $copy"
+    summary=$(python3 - "$report" "$out/$copy/signoff/bench" "$model" <<'PYTHON'
+import json, pathlib, sys
+
+report, logs, model = sys.argv[1], pathlib.Path(sys.argv[2]), sys.argv[3]
+bench = json.load(open(report))["checks"]["bench"]
+runs = [item for item in bench["items"] if item["name"].startswith("run/")]
+failed = [item["name"] for item in runs if item["status"] != "pass"]
+caught = []
+for item in runs:
+    log = logs / ("run." + item["name"][len("run/"):] + ".log")
+    lines = [line for line in log.read_text(errors="replace").splitlines() if "Assertion failed" in line]
+    if lines and f"{model}.sv" in lines[0]:
+        caught.append(item["name"])
+print(bench["status"], len(runs), len(failed), len(caught))
+PYTHON
+    ) || fail "$copy: the report was not read"
+    read -r status_text runs runs_failed runs_caught <<<"$summary"
+    echo "$copy: bench $status_text, $runs_failed of $runs runs failed, $runs_caught first on the access check of $model"
+    [[ $status_text == fail && $runs -gt 0 && $runs_failed -eq $runs ]] || failed="$failed $copy"
+
+    # Cut reads take stale words, which the bench's own comparisons may see first.
+    if [[ $copy == tree-reads-cut ]]; then
+      [[ $runs_caught -gt 0 ]] || failed="$failed $copy"
+    else
+      [[ $runs_caught -eq $runs ]] || failed="$failed $copy"
+    fi
+  done
+  [[ -z $failed ]] || fail "sign-off's bench did not fail on every run of$failed as it should"
+  echo "enables-demo: every broken copy failed sign-off's bench on the SRAM access checks as it should"
+  exit 0
+fi
 
 # INPUTS
 for tool in python3 yosys verilator make; do
