@@ -1,7 +1,7 @@
 Chocorua-DVF chip-top integration
 =================================
 
-Chocorua-DVF reaches the correlator top as a hard macro (cell ``dvf``) of 191.16 x 191.16 um on ASAP7, with its seven SRAM macros inside. Every figure comes from run r11, the routed layout of commit ``8557073`` built from an empty build folder, and from that layout's full sign-off run, unless another run is named. The block is not signed off: sign-off passes every check but mutants (see Known limits and open items).
+Chocorua-DVF reaches the correlator top as a hard macro (cell ``dvf``) of 191.16 x 191.16 um on ASAP7, with its seven SRAM macros inside. Every figure comes from run r12, the routed layout of commit ``baef4b1`` built from an empty build folder, and from that layout's full sign-off run, unless another run is named. The block is signed off: that run gave SIGNOFF PASS. Its layout is that of r11, whose databases and netlist it repeats byte for byte.
 
 Outline and pins
 ----------------
@@ -43,7 +43,7 @@ The supply pins are the M9 straps, 1.6 um wide and running from y 2.151 to 189.0
 
 The top joins the grid at these pins. The abstract obstructs all of M8 and M9 over the block, so the top's wiring there can only land on the pin shapes, either as straps laid on them or through V9 from Pad-layer straps above.
 
-Sign-off's static IR drop on r11 was 0.79% on VDD (5.5 mV) and 0.95% on VSS (6.65 mV) at the workload's power at TT, with the nine M9 pin shapes of each net as ideal sources. The budget is 3% per rail, so at 0.7 V the top's grid may lose up to 2.21% (15.5 mV) on VDD and 2.05% (14.35 mV) on VSS before our pins. A top that feeds the straps at only a few points adds drop along them, and that drop counts against the top's share.
+Sign-off's static IR drop on r12 was 0.79% on VDD (5.5 mV) and 0.95% on VSS (6.65 mV) at the workload's power at TT, with the nine M9 pin shapes of each net as ideal sources. The budget is 3% per rail, so at 0.7 V the top's grid may lose up to 2.21% (15.5 mV) on VDD and 2.05% (14.35 mV) on VSS before our pins. A top that feeds the straps at only a few points adds drop along them, and that drop counts against the top's share.
 
 The workload run gave 80.1 mW at TT, about 114 mA at 0.7 V. Of that, 56.9 mW is internal, 15.2 mW switching and 1.0 mW leakage, the clock network takes 18.1 mW and the SRAMs 29.1 mW. The SRAMs' share rests on their stated figures, so the power is an estimate.
 
@@ -52,7 +52,7 @@ Clocks
 
 ``clk`` runs at 891 ps (1.122 GHz). ``axil_clk`` is ``clk`` divided by two at the top, 1,782 ps, and its rising edges must fall on every second rising edge of ``clk`` at our pins. The two are timed together, with no synchronizer between them, and both SDC clocks start with a rising edge at 0 on their ports.
 
-Skew between the two clock pins shifts every register path between the clocks. The hand-off check reads these worst slacks on the register paths between the clocks in ``func`` (r11, ps):
+Skew between the two clock pins shifts every register path between the clocks. The hand-off check reads these worst slacks on the register paths between the clocks in ``func`` (r12, ps):
 
 ======  ==============================  ==============================
 corner  ``clk`` to ``axil_clk``         ``axil_clk`` to ``clk``
@@ -131,7 +131,7 @@ chain  clock         flops  inverting
 
 To shift, the tester sets ``scan_en`` and ``scan_mode`` high, holds both resets inactive and clocks both clock ports together at 250 MHz. The longest chain takes 2,760 cycles, 11.04 us, to load. ``scan_en`` is also the test enable of every clock gate, so the gates stay open while the chains shift. The chains hold 19,512 flops. The six flops with a clear, the first stages of the reset synchronizers, are in no chain. ``dvf_scan_chains.tsv`` gives every flop's chain, clock and position counted from ``scan_in``.
 
-On r11 the scan chain check and the shift simulation of the final netlist passed for all eight chains. There is no SDC for capture (``scan_mode`` high, ``scan_en`` low), and no test patterns or fault coverage come with the block.
+On r12 the scan chain check and the shift simulation of the final netlist passed for all eight chains. The shift simulation turns the SRAM models' access checks off, because shifting gives the macros random enables. There is no SDC for capture (``scan_mode`` high, ``scan_en`` low), and no test patterns or fault coverage come with the block.
 
 Views
 -----
@@ -152,10 +152,10 @@ FF       0.77 V, 0 C     ``dvf_ff.lib``   ``dvf_ff.spef``  ``dvf_func_ff.sdc``, 
 Hand-off files
 --------------
 
-``make handoff`` writes the files into ``handoff`` in the build folder, and its work files and logs into ``handoff_work``. On r11 it took 6.5 minutes at four threads, beside the sign-off run, most of it in the four SDC sessions (about 1.5 minutes and 2.2 GB each). ``make handoff-check`` then took 4.7 minutes.
+``make handoff`` writes the files into ``handoff`` in the build folder, and its work files and logs into ``handoff_work``. On r12 it took 5.2 minutes at eight threads, beside the release run of sign-off, most of it in the four SDC sessions (about 1.2 minutes and 2.2 GB each). ``make handoff-check`` then took 4.7 minutes.
 
 =============================  ==========================================================  ==================================================  ===========
-file                           contents                                                    made by                                             bytes (r11)
+file                           contents                                                    made by                                             bytes (r12)
 =============================  ==========================================================  ==================================================  ===========
 ``dvf.gds``                    layout, SRAM cells empty                                    copy of the finish stage's GDS                      167,012,208
 ``dvf.lef``                    abstract, keep-out open                                     views stage, then ``flow/handoff_lef.py``           49,086
@@ -173,7 +173,28 @@ file                           contents                                         
 ``SHA256SUMS``                 a digest of every file above                                ``make handoff``                                    1,021
 =============================  ==========================================================  ==================================================  ===========
 
-``dvf.v`` is the finish stage's netlist of the database whose layout sign-off's lvs traced, and sign-off's own export of that database (r11) is identical to it byte for byte. It serves simulation and a top's netlist. ``dvf_pg.v`` adds the supply pins and the 187,383 fill, decap and tap cells that the GDS holds, for LVS at the top. Every file that the hand-off writes itself begins with a comment that names its generator, and only the generators are kept in the repository.
+The files of release 1.1, as ``SHA256SUMS`` and ``sha256sum`` give them on r12. The sizes are those of r11, and the GDS and SPEF digests differ from r11's only through the dates that the writers put in them.
+
+=======================  ================================================================
+file                     SHA-256
+=======================  ================================================================
+``dvf.gds``              ``258b72d77091e8546cf099132686b8022f68e9ce4b1d39d493aa801803627db6``
+``dvf.lef``              ``1589f3ac38926d17528716b1d66945013778444f555c0b1302840862d9c848aa``
+``dvf_ss.lib``           ``fb3ae572387012d18f7a800beaa761a9041e5546f9b0c61b725becf6389c5474``
+``dvf_ff.lib``           ``3960efeab6172dd0237dad572a652803c858988077933cf55d531dced0f6378d``
+``dvf.v``                ``68f8c25048f2a12c81c0826657d1c18d58033aa549a808ffcb8ee9f2f65000a1``
+``dvf_pg.v``             ``734c1b41335f0e31fa8e72c197e412262a9c278cdb9fc494036cca3f9eda173b``
+``dvf_ss.spef``          ``d6f46beece6f99ca9e06a3bbdeaa0139687d83bc0e5285bf95a902a4c38f3554``
+``dvf_ff.spef``          ``d6f46beece6f99ca9e06a3bbdeaa0139687d83bc0e5285bf95a902a4c38f3554``
+``dvf_func_ss.sdc``      ``66024bf811ea32067b95ab8fb50ac20ba0405ad1fe795e7409aed2ab91a872ea``
+``dvf_func_ff.sdc``      ``f5dc97aaafb112a2332c450f47950d5126de155f48f463ab14d952b75d39c385``
+``dvf_shift_ss.sdc``     ``e30dc621cefb99cc598146773fd4337a74d1a4c101217f3d1278effb7c25efa0``
+``dvf_shift_ff.sdc``     ``fe88fb43231498f82fcd4091e4cb9bb8cdc0d7e2e065912b86b420f0f5474e63``
+``dvf_scan_chains.tsv``  ``910eecf5d3a9df54335ae1d075bd7652635b1abb7588e38e6ca3180a907f0144``
+``SHA256SUMS``           ``bb8ec68f6baf7562127b17a043818a6a8e39cb0ae00dc64c860264a83ec2d090``
+=======================  ================================================================
+
+``dvf.v`` is the finish stage's netlist of the database whose layout sign-off's lvs traced, and sign-off's own export of that database (r12) is identical to it byte for byte. It serves simulation and a top's netlist. ``dvf_pg.v`` adds the supply pins and the 187,383 fill, decap and tap cells that the GDS holds, for LVS at the top. Every file that the hand-off writes itself begins with a comment that names its generator, and only the generators are kept in the repository.
 
 Checks on the views
 -------------------
@@ -184,7 +205,7 @@ Checks on the views
 - in a plain OpenROAD session with the kit's technology LEF, ``dvf.lef`` and both Liberty views (one corner each), the LEF pins and the Liberty pins and buses equal ``dvf.v``'s ports in name, direction and bus range, ``VDD`` and ``VSS`` match ``dvf_pg.v``, every pin sits on the edge and layer of the pins table, the keep-out is open and free of pins, and a wrapper that instantiates ``dvf`` links with all 294 port bits,
 - for each mode and corner, plain ``sta`` reads the kit's Liberty of that corner (with the run-time SEQ copy), ``dvf.v``, the SPEF and the SDC. Any warning or error fails, apart from ``check_setup``'s note that the two resets have no input delay. Every driver with a load must have parasitics, and the worst setup and hold slack must be those of the session that wrote the SDC, within 0.5 ps.
 
-On r11 every part passed, with the sign-off report of the r11 run. Plain OpenSTA read the same worst slack as sign-off:
+On r12 every part passed, with the sign-off report of the r12 run. Plain OpenSTA read the same worst slack as sign-off:
 
 ======================  ============  ============
 mode and corner         setup (ps)    hold (ps)
@@ -210,7 +231,7 @@ The ``func`` session at SS printed:
 
 The unannotated drivers are unread inputs and unused outputs, whose nets have no load and no wire.
 
-The check does not judge slack. ``make handoff-check-demo`` runs it on four broken copies (a LEF without ``scan_out[7]``, a missing FF view, an SDC naming a port that does not exist and an SDC that sources the sign-off tool's ``sdc.tcl``) and fails unless every one of them fails. On r11 all four failed, the SDC case with ``port 's_axis_trk_last' not found``.
+The check does not judge slack. ``make handoff-check-demo`` runs it on four broken copies (a LEF without ``scan_out[7]``, a missing FF view, an SDC naming a port that does not exist and an SDC that sources the sign-off tool's ``sdc.tcl``) and fails unless every one of them fails. On r12 all four failed, the SDC case with ``port 's_axis_trk_last' not found``.
 
 These were not checked:
 
@@ -224,7 +245,7 @@ No TT views are handed off, although sign-off also times TT.
 Known limits and open items
 ---------------------------
 
-- The block is not signed off. Sign-off of r11 gives SIGNOFF OPEN: every check passes except mutants, where the benches caught 24 of 30 drawn mutants against the 26 required (25 with a bench event added since). Two survivors over all modules and one in control logic only change an idle SRAM read, which sign-off sets aside once a proof shows it, and those proofs stop at the installed command's 20 s CPU limit (``signoff/pending``). The views are those of a design that meets timing, slew, IR drop, DRC and LVS as sign-off judges them.
+- Release 1.0 (r11) was the same layout without sign-off, because the mutants check was open. Release 1.1 (r12) is signed off. The check passed once the SRAM models judged every chip enable in the bench, which changed no stage input. The views are those of a design that meets timing, slew, IR drop, DRC and LVS as sign-off judges them.
 - The hold margin is thin at FF: +5.2 ps on ``u_front_end/u_sorter`` inside the block, and +11.3 ps at SS from ``scan_in[4]``. The 8 ps hold uncertainty is already counted. No flat timing of the block inside a top has been run.
 - Setup at SS is met by 1.4 ps, with the SRAMs timed from their typical view.
 - Utilization on the frozen outline is 59.47%, against 54% at RTL freeze, because of the register clones (commit ``2b80b69``) and the tree, repair and hold buffers.

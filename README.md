@@ -4,39 +4,41 @@ Chocorua-DVF is the displaced-vertex engine of one Level-1 track-trigger correla
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of run r11, commit `8557073`, drawn by its finish stage (metal layers; the SRAM abstracts have no layout).
+The picture is the routed layout of run r12, commit `baef4b1`, drawn by its finish stage (metal layers; the SRAM abstracts have no layout).
 
 ## Status
 
-The design is **not signed off**: sign-off gives SIGNOFF OPEN, with every check passed but mutants. r11 (commit `8557073`) is `make signoff SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder, run once from synthesis to GDS, ECO, chip-top views, own checks and `signoff run`. Its verdict line:
+The design is **signed off**. r12 (commit `baef4b1`) is `make signoff SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder, run once from synthesis to GDS, ECO, chip-top views, own checks and `signoff run`. Its verdict line:
 
-    SIGNOFF OPEN dvf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dvf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every own check and its failing demonstration passed in the same run. Setup and hold are met at every corner in both modes, the rtl check proves every register and macro input of the final netlist against the RTL, and drc, lvs, routing, gatesim, equiv, power and ir pass. The one open item is mutants: in r11 the benches caught 24 of 30 drawn mutants against the 26 required, and 25 since a bench event that drives the lane's clamp of a was added to the limits case. Two of the five survivors over all modules, and the one survivor in control logic, only change an idle SRAM read, which sign-off sets aside once a proof shows it. Those proofs stop at a 20 s CPU limit in the installed `signoff` command, so the row's reason starts with `tool:` (`signoff/pending`), and `make bench-reads` stands in for those three. Of the other three, two are not seen at any port in a bench run at `LANES` = 1, for the reasons that the row gives, and one is bit 28 of the event counter, which needs 2^28 events.
+Every own check and its failing demonstration passed in the same run. Setup and hold are met at every corner in both modes, the rtl check proves every register and macro input of the final netlist against the RTL, and drc, lvs, routing, gatesim, equiv, power and ir pass. No item is pending, so the project has no `signoff/pending` file.
+
+The last open item after r11 was mutants, 25 of 30 against 26 (24 in r11's own run). Three survivors held an SRAM's chip enable or read enable high while the macro was idle, which changes no output. The specification now gives each macro's enabled edges, and the overwrite models in `macros/` fail any other enabled edge at their own pins, so the bench, every mutant and gatesim on both netlists judge it alike (`runs/r12_enable_checks.rst`). The benches now catch 27 of 30 mutants and 20 of 20 in control logic. The layout is that of r11: no stage input changed, and r12's ECO database is identical to r11's byte for byte.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +1.4 ps (+165 at TT, +243 at FF), extracted, sign-off | r11, `8557073` |
-| hold, 8 ps uncertainty | met at every corner | +11.3 ps at SS, +10.4 at TT, +5.2 at FF | r11, `8557073` |
-| clock-pin slew | at most 60 ps at TT | 55.7 ps | r11, `8557073` |
-| port registers from the mean clock arrival | 44.6 ps | 26.6 ps (sign-off, 190 registers), 13.4 ps (own check, scan ports aside) | r11, `8557073` |
-| `axil_clk` against `clk`, mean arrival at SS | -- | 0.5 ps late (r08: 32.3 ps late) | r11, `8557073` |
-| event interval | one event every 504 cycles | 504 | sign-off bench, r11 |
+| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +1.4 ps (+165 at TT, +243 at FF), extracted, sign-off | r12, `baef4b1` |
+| hold, 8 ps uncertainty | met at every corner | +11.3 ps at SS, +10.4 at TT, +5.2 at FF | r12, `baef4b1` |
+| clock-pin slew | at most 60 ps at TT | 55.7 ps | r12, `baef4b1` |
+| port registers from the mean clock arrival | 44.6 ps | 26.6 ps (sign-off, 190 registers), 13.4 ps (own check, scan ports aside) | r12, `baef4b1` |
+| `axil_clk` against `clk`, mean arrival at SS | -- | 0.5 ps late (r08: 32.3 ps late) | r12, `baef4b1` |
+| event interval | one event every 504 cycles | 504 | sign-off bench, r12 |
 | trigger latency | fixed, at most 1,000 cycles | 960 for every word: 223 words on the RTL, 892 on each netlist (four starts), 280 after 496-pair events | bench and gatesim, r11, `runs/latency.rst` |
 | lane latency | fixed, at most 40 cycles | 38 for every pair: 54,350 on the RTL, 217,400 on each netlist | bench and gatesim, r11, `runs/latency.rst` |
-| cells | about 50,000, ceiling 100,000 planned | 108,841 after synthesis (`LANES` = 1), 115,282 placed | r11, `8557073` |
-| utilization | 54% at RTL freeze | 59.47% routed, with the register clones (+3.54 points) | r11, `8557073` |
-| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r11 |
-| SLVT share | at most 25% of cells | 1.2% routed | r11, `8557073` |
-| flop fanout | at most 32 sinks, routed | 27, counted through buffers, at `u_lane/side_s21` (r08 before the clones: 295) | r11, `runs/cloned_registers.rst` |
-| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r11 |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 in r11; 25 of 30 with the clamp event added to the limits case since (open, `tool:`) | r11; test command |
-| power | -- | 80.1 mW at TT on the workload run (SRAMs from stated figures) | r11, `8557073` |
-| IR drop | 3% per rail | 0.95% worst (VSS), 0.79% VDD | r11, `8557073` |
-| DRC, LVS | clean | clean (sign-off drc on 80 of 400 windows, lvs by tracing) | r11, `8557073` |
-| RTL against final netlist | proved or simulated equal | 19,628 of 19,628 registers and 459 of 459 macro inputs proved | r11, `8557073` |
+| cells | about 50,000, ceiling 100,000 planned | 108,841 after synthesis (`LANES` = 1), 115,282 placed | r12, `baef4b1` |
+| utilization | 54% at RTL freeze | 59.47% routed, with the register clones (+3.54 points) | r12, `baef4b1` |
+| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r12 |
+| SLVT share | at most 25% of cells | 1.2% routed | r12, `baef4b1` |
+| flop fanout | at most 32 sinks, routed | 27, counted through buffers, at `u_lane/side_s21` (r08 before the clones: 295) | r12; r11 in `runs/cloned_registers.rst` |
+| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r12 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 in control (r11: 24 of 30, 19 of 20) | r12 |
+| power | -- | 80.1 mW at TT on the workload run (SRAMs from stated figures) | r12, `baef4b1` |
+| IR drop | 3% per rail | 0.95% worst (VSS), 0.79% VDD | r12, `baef4b1` |
+| DRC, LVS | clean | clean (sign-off drc on 80 of 400 windows, lvs by tracing) | r12, `baef4b1` |
+| RTL against final netlist | proved or simulated equal | 19,628 of 19,628 registers and 459 of 459 macro inputs proved | r12, `baef4b1` |
 
-Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates. The r11 figures are from its sign-off run, recorded in `runs/signoff.csv` (`runs/r11_clean_build.rst`). Synthesis to GDS ran at commit `18efb20`, and the clone was brought forward to `8557073` before the own checks. The commits between touch no stage input, so an empty-folder run at `8557073` repeats the same stages.
+Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates. The r12 figures are from its sign-off run, recorded in `runs/signoff.csv` (`runs/r12_enable_checks.rst`). The latency counts are r11's gate-level runs (`runs/latency.rst`); r12's gatesim passed the same runs on the same netlists.
 
 ![r11 placement by unit](runs/r11_units.png)
 
@@ -65,22 +67,27 @@ The RTL was frozen at commit `2663ac6`, and the die side derived from that netli
 | layers | `check-layers` | signals on M7 at most, M8 and M9 for power |
 | scan chains | `check-scan-chains`, `check-scan-shift` | eight chains, one clock each, no synchronizer at an end, a shift simulation through every chain |
 | four-state reset | `xcheck` | no control output unknown after reset |
-| SRAM reads | `bench-reads` | every enabled SRAM read is taken by the edge after it, over every bench run |
+| SRAM reads | `bench-reads` | every enabled SRAM read is taken by the edge after it, over every bench run on the RTL (its checks are bound into the RTL hierarchy, so it does not run on netlists) |
+| SRAM enables | `bench-enables-demo` | sign-off's bench fails on four copies with broken SRAM enables, on the models' access checks |
 | latencies | `latency-demo` | the bench fails when a latency is expected one cycle late |
 
-`make checks-demo`, `make check-floorplan-demo`, `make xcheck-demo` and `make bench-reads-demo` run the failing cases. `make signoff` runs every one of them.
+`make checks-demo`, `make check-floorplan-demo`, `make xcheck-demo`, `make bench-reads-demo` and `make bench-enables-demo` run the failing cases. `make signoff` runs every one of them.
+
+The SRAM access checks themselves are part of the bench: the overwrite models in `macros/` assert the enabled edges that the specification's Memory accesses gives, so sign-off's bench, mutants and gatesim judge them on the RTL and on both netlists.
 
 ## Hand-off
 
-`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on four broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r11 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes is in the integration notes.
+`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on four broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r12 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes and digests is in the integration notes.
 
 ## Release
 
-Release 1.0 is commit `8557073`, whose clean-checkout `make signoff` is run r11 and gave the sign-off figures of the target table. `signoff run signoff/dvf.toml --release` was run once on that build:
+Release 1.1 is commit `baef4b1`, the signed-off release. Its clean-checkout `make signoff` is run r12, which gave SIGNOFF PASS and the figures of the target table. `signoff run signoff/dvf.toml --release` was run once on that build:
 
-    SIGNOFF FAIL dvf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dvf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-A release admits no open item, so the mutants row that sign-off holds open counts as a failure there, and the record check passed against `runs/signoff.csv`. The block is released to the chip top as **not signed off**, for that one reason (see Status). The hand-off is `make handoff` on the r11 build: `dvf.gds`, `dvf.lef`, `dvf_ss.lib`, `dvf_ff.lib`, `dvf.v`, `dvf_pg.v`, `dvf_ss.spef`, `dvf_ff.spef`, an SDC for each of `func` and `shift` at SS and FF, `dvf_scan_chains.tsv` and `SHA256SUMS`. Their sizes are listed in the integration notes, and `make handoff-check` passed on them.
+The hand-off is `make handoff` on the r12 build: `dvf.gds`, `dvf.lef`, `dvf_ss.lib`, `dvf_ff.lib`, `dvf.v`, `dvf_pg.v`, `dvf_ss.spef`, `dvf_ff.spef`, an SDC for each of `func` and `shift` at SS and FF, `dvf_scan_chains.tsv` and `SHA256SUMS`. Their sizes and digests are listed in the integration notes, and `make handoff-check` passed on them.
+
+Release 1.0 was commit `8557073` (run r11), the same layout, released as not signed off: the mutants check was open at 24 of 30, so sign-off gave SIGNOFF OPEN and `--release` gave SIGNOFF FAIL on that row alone. Release 1.1 adds the SRAM enable checks in the bench and changes no stage input, so its databases and netlist are those of 1.0.
 
 ## Tools
 
@@ -91,13 +98,13 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, top `dvf` |
-| `macros/` | overwrite models of the three SRAM macros |
+| `macros/` | overwrite models of the three SRAM macros, with their access checks |
 | `tb/` | the top-level testbench and the four-state check |
 | `model/` | the reference model |
 | `tests/` | the case generator and the generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the project's OpenROAD stages |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review and back-end notes |
 | `runs/` | the run table, run records, pictures and report excerpts |
