@@ -79,7 +79,7 @@ number  place                                       change                      
 23      ``rtl/dvf_status.sv:44``                    bit 28 of the event counter stuck at 0                          it needs 2^28 events
 ======  ==========================================  ==============================================================  ===============================================================================================================
 
-The reasons for 10 and 11 are argued from the RTL; no proof was run. With the check passed, the ``dvf:mutants`` row was removed, and ``signoff/pending`` holds no row.
+The reasons for 10 and 11 are argued from the RTL; no proof was run. With the check passed, the ``dvf:mutants`` row was removed. It was the last row, so ``signoff/pending`` was removed with it.
 
 Clean run
 ---------
