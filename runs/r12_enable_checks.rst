@@ -32,6 +32,8 @@ The specification's Memory accesses section now gives each macro's enabled edges
 
 A failure is an immediate assertion with an ``$error`` action, which Verilator reports as a failed run and Yosys's ``read_slang --ignore-assertions`` leaves out. The checks start 16 ``clk`` edges after time zero, when the power-on reset has settled the enables from any start state. The models' read and write behaviour is unchanged. The scan shift simulation turns the assertions off with ``$assertoff``, because shifting gives the macros random enables. ``make bench-reads`` is kept as an RTL-only check that pairs every enabled read with the edge that takes its data.
 
+The models judge only what their own pins show, so some enables outside the specified edges pass them. A tree bank read at word 0 outside a walk looks like the start of a walk that a reset cut short, at up to 240 edges. A track buffer or pair queue read of a word that was written and not yet read passes once, although the word's own read then fails. A write enable held high would only show as wrong data in the bench's comparisons. ``make bench-reads`` pairs every read with its use on the RTL and sees the two read cases there, but it does not run on the netlists.
+
 Before the clean run, the new bench ran on the r11 build (``signoff run signoff/dvf.toml --only bench,gatesim,mutants -D build=<r11 build>``, its own output folder, 6 min 15 s):
 
 .. code-block:: text
