@@ -119,15 +119,15 @@ bench-reads bench-reads-demo latency-demo bench-enables-demo:
 	OUT=$(BUILD)/bench-checks FLOW_HOME=$(FLOW_HOME) tb/run_bench_checks.sh $(subst bench-,,$@)
 
 # SIGN-OFF
-# Every own check runs even when an earlier one fails, and sign-off runs last
-# on the routed layout. The target fails if any of them fails.
+# Every own check runs even when an earlier one fails, within a target too
+# (make -k), and sign-off runs last on the routed layout. The target fails if any of them fails.
 SIGNOFF_ARGS ?=
 own_checks = checks checks-demo check-floorplan-final check-floorplan-demo xcheck xcheck-demo \
   bench-reads bench-reads-demo latency-demo bench-enables-demo
 signoff: $(BUILD)/final.gds views
 	@failed=""; \
 	for target in $(own_checks); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	signoff run signoff/dvf.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; \

@@ -52,7 +52,7 @@ Both clocks enter at the middle of the south edge. The tree uses BUFx12 througho
 
 The SDCs hold every pin of the clock network to 60 ps of slew at every corner (specification, Clock tree). The tree builder gives each clock gate a shallow tree of its own, and the registers of a gated group can lie far apart, because the register clones of a broadcast group sit near their loads. The four branch buffers of one anchor FIFO entry's ``entry_clk`` each drove registers spread over about 50 x 95 um, and the sorter's ``handoff_clk`` branch drove six leaf buffers up to 117 um away. Earlier runs repaired only the register and SRAM pins, with a buffer beside each slow group, which left the long wire in front of those buffers: on r12 20 buffer inputs inside the tree read over 60 ps at SS, the worst 87.3 ps, while every register pin stayed under 59.1 ps.
 
-The tree stage now aims at 50 ps at SS at every input pin of the tree on placement estimates. The driver of each net with a slow pin is upsized one size at a time (BUFx12 to BUFx16f to BUFx24, ICGx1 up to ICGx5). The pins that are still slow are grouped in squares of 15 um, and each group gets a BUFx12 of its own. A group within 25 um of its driver gets it at its centre. A farther group is slow because of the wire to it, so its buffer is placed halfway along that wire, and the next of up to three rounds splits what is left. We chose repeaters over the other two fixes. Keeping a gated group together in placement would undo the register clones, which are spread on purpose, and a clock gate cloned for each placed group would add gates that the equivalence and rtl checks must pair with the RTL's single gate, for the same wire that a repeater shortens. Two port nets needed the same treatment. The ``clk`` port drove 74 um of wire to the tree's first buffer, which read 68.8 ps at SS on global routes behind the SDC's input driver, so a BUFx12 now stands at the port. The first ``axil_clk`` balance buffer drives the 90 um of wire from the pin to that clock's tree, which read 60.7 ps at SS on global routes even behind a BUFx24, so after balancing the chain is repaired like the tree and that wire gets a repeater. The stage prints the worst slew at the sinks and over the whole tree after the tree, after the repair and after timing repair, with every pin still over the target, and the global route stage prints the same on wire parasitics. A second repair after timing repair stopped the timer with ``EST-0104`` on r09, so it is not done. The ECO upsizes the driver of any tree pin over 58 ps at SS on the extracted layout, which leaves 2 ps for the final extraction. A driver that is already the largest buffer is split instead: a copy beside it on the same input takes the half of its loads that lies farther away. r13 needed this at one main-tree net, a BUFx24 driving eight BUFx24, which read 55.7 ps on global routes and 61.4 ps once routed, and the split has not yet been routed to the end (``runs/r13_clock_tree_slew.rst``).
+The tree stage now aims at 46 ps at SS at the inputs of buffers and gates and 50 ps at the registers, on placement estimates (specification, Clock tree, gives the margins). The driver of each net with a slow pin is upsized one size at a time (BUFx12 to BUFx16f to BUFx24, ICGx1 up to ICGx5). A net inside the tree whose driver is already a BUFx24 is then split: a copy of the driver on the same input takes the half of its loads that lies farther away. A split keeps the number of buffers from root to register that the tree builder balanced, where a repeater would add one to that branch. The pins that are still slow are grouped in squares of 15 um, and each group gets a BUFx12 of its own. A group within 25 um of its driver gets it at its centre. A farther group is slow because of the wire to it, so its buffer is placed halfway along that wire, and the next of up to three rounds splits what is left. We chose repeaters over the other two fixes. Keeping a gated group together in placement would undo the register clones, which are spread on purpose, and a clock gate cloned for each placed group would add gates that the equivalence and rtl checks must pair with the RTL's single gate, for the same wire that a repeater shortens. Two port nets needed the same treatment. The ``clk`` port drove 74 um of wire to the tree's first buffer, which read 68.8 ps at SS on global routes behind the SDC's input driver, so a BUFx12 now stands at the port. The first ``axil_clk`` balance buffer drives the 90 um of wire from the pin to that clock's tree, which read 60.7 ps at SS on global routes even behind a BUFx24, so after balancing the chain is repaired like the tree and that wire gets a repeater. The stage prints the worst slew at the sinks and over the whole tree after the tree, after the repair and after timing repair, with every pin still over the target, and the global route stage prints the same on wire parasitics. A second repair after timing repair stopped the timer with ``EST-0104`` on r09, so it is not done. The global route stage lists every pin over 54 ps inside the tree or 55 ps at a register. The ECO upsizes the driver of any tree pin over 58 ps at SS on the extracted layout, which leaves 2 ps for the final extraction, and splits a driver that is already the largest buffer, as the tree stage does. r13 had one main-tree net, a BUFx24 driving eight BUFx24, that read 49.5 ps on placement estimates, 55.7 ps on global routes and 61.4 ps once routed (``runs/r13_clock_tree_slew.rst``). The split in the tree stage was made for it.
 
 ``axil_clk`` is ``clk`` divided by two ahead of the block and is timed with it, but each clock gets a tree of its own. The ``axil_clk`` tree drives a few hundred registers and comes out far earlier (173 ps against 395 ps at SS on the first full netlist), so BUFx12 stages go in at its root until its mean arrival at SS is within half a stage (12 ps) of ``clk``'s. That took 11 stages there, and cut the worst hold miss before repair from 200 ps to 82 ps.
 

@@ -362,6 +362,21 @@ Clock tree
 
 Every pin of the clock network has at most 60 ps of slew, at every corner and in both modes. This covers the inputs and outputs of its buffers, inverters, clock gates and any mux, and the clock pins of the registers and SRAMs. Sign-off holds the register clock pins to this figure at the typical corner, and we hold it through the whole tree at the slow corner, where slews are largest. Both SDCs set it with ``set_max_transition -clock_path`` on every clock, and the hand-off SDCs carry it to the chip top.
 
+The flow builds the tree to tighter targets, because routing adds to the slew that each stage reads. The margins are the most that r13 read at SS on its final layout over the same net at the earlier stage, over all 2,500 nets of the tree. A main-tree net that drives eight BUFx24 gave the largest rise inside the tree, and a gated branch's register group the largest at the registers.
+
+==============================  =====================  ==========  ===========  ===============  ==============
+stage                           parasitics             rise seen   rise seen    target inside    target at the
+                                                       inside the  at the       the tree (ps)    registers (ps)
+                                                       tree (ps)   registers
+                                                                   (ps)
+==============================  =====================  ==========  ===========  ===============  ==============
+tree, after its slew repair     placement estimates    11.9        9.6          46               50
+global route, after repair      global routes          5.7         4.6          54 (listed)      55 (listed)
+ECO                             extracted              --          --           58               58
+==============================  =====================  ==========  ===========  ===============  ==============
+
+Inside the tree the target leaves 2 ps more than the rise seen, because the margin rests on one layout.
+
 Memories
 --------
 

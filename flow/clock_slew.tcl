@@ -65,10 +65,17 @@ proc clock_sinks {loads} {
 
 # The input pins of the clock network over the limit, grouped by the cell
 # that drives their net. Buffer and clock-gate inputs count as well as sinks.
+# A limit of two numbers holds the sinks to the first and the inner pins to
+# the second.
 proc clock_slew_misses {limit} {
+  lassign $limit sink_limit inner_limit
+  if {$inner_limit eq ""} { set inner_limit $sink_limit }
+  set loads [clock_network_loads]
+  set sinks [clock_sinks $loads]
   set misses {}
-  dict for {name pin} [clock_network_loads] {
-    if {[get_property $pin slew_max] <= $limit} continue
+  dict for {name pin} $loads {
+    set pin_limit [expr {[dict exists $sinks $name] ? $sink_limit : $inner_limit}]
+    if {[get_property $pin slew_max] <= $pin_limit} continue
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
       dict lappend misses [get_full_name [get_cells -of_objects $driver]] $pin
@@ -199,18 +206,74 @@ proc buffer_slow_clock_pins {limit {parasitics placement}} {
 # Lists every pin of the clock network over the limit at SS, worst first, with
 # the cell or port that drives it.
 proc report_clock_slew_misses {label limit} {
+  lassign $limit sink_limit inner_limit
+  if {$inner_limit eq ""} { set inner_limit $sink_limit }
+  set loads [clock_network_loads]
+  set sinks [clock_sinks $loads]
   set rows {}
-  dict for {name pin} [clock_network_loads] {
+  dict for {name pin} $loads {
     set slew [get_property $pin slew_max]
-    if {$slew <= $limit} continue
+    if {$slew <= [expr {[dict exists $sinks $name] ? $sink_limit : $inner_limit}]} continue
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     set driver_name "the port"
     if {[llength $driver]} { set driver_name [get_full_name [get_cells -of_objects $driver]] }
     lappend rows [list $name $slew $driver_name]
   }
-  puts "Clock-network pins over $limit ps at SS $label: [llength $rows]"
+  puts "Clock-network pins over $sink_limit ps at a sink or $inner_limit ps inside the tree at SS $label: [llength $rows]"
   foreach row [lsort -real -decreasing -index 1 $rows] {
     lassign $row name slew driver
     puts [format "  %.1f ps at %s, driven by %s" $slew $name $driver]
   }
+}
+
+# A net whose driver is already the largest buffer is split. A copy of the
+# driver on the same input net takes the half of its loads that lies farther
+# from it, so each net carries half the pins and the level count stays as the
+# tree builder balanced it. With inner_only set, only nets that drive buffers
+# and clock gates are split; leaf nets keep their repeaters. The copy starts on
+# the driver's site, to be legalized beside it. Returns the number of copies.
+proc split_clock_drivers {limit prefix {inner_only 0}} {
+  set block [ord::get_db_block]
+  set copies 0
+  dict for {name slow_pins} [clock_slew_misses $limit] {
+    set driver_pin [get_pins -of_objects [get_nets -of_objects [lindex $slow_pins 0]] -filter "direction==output"]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    if {$driver eq "NULL" || $driver eq ""} { error "clock driver $name not found in the database" }
+    set master [$driver getMaster]
+    set base [lindex [split [$master getName] _] 0]
+    if {![string match BUF* $base] || [dict exists $::clock_upsize $base]} continue
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set loads {}
+    set sinks 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $slow_pins 0]] -filter "direction==input"] {
+      set passes 0
+      foreach cell_output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+        if {[sta::is_clock $cell_output]} { set passes 1 }
+      }
+      if {!$passes} { incr sinks }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    if {[llength $loads] < 2 || ($inner_only && $sinks)} continue
+    set loads [lsort -real -index 1 $loads]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set copy_name ${prefix}_$index
+    set copy [odb::dbInst_create $block $master $copy_name]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$driver getLocation]
+    $copy setPlacementStatus PLACED
+    puts "Clock slew: $name split, [expr {[llength $loads] - [llength $loads] / 2}] of its [llength $loads] loads behind $copy_name"
+    incr copies
+  }
+  return $copies
 }

@@ -134,21 +134,35 @@ estimate_parasitics -placement
 # The tree builder gives each clock gate a shallow tree, and a gated group's
 # registers can lie far apart, so a branch buffer drives long wires (r12: an
 # anchor FIFO entry's branch, 95 um tall, read 87.3 ps at SS at a buffer
-# input). The target here is 50 ps at SS at every pin of the tree on placement
-# estimates, which leaves room for what routing adds. The driver of each net
-# with a slow pin is upsized first, then long wires get repeaters.
+# input). Every pin of the tree is held here to the SDC's 60 ps less what
+# routing added on r13 at SS over these placement estimates: up to 11.9 ps at
+# the inputs of buffers and gates and 9.6 ps at the registers. The targets are
+# 46 ps inside the tree and 50 ps at the registers. The driver of each net with
+# a slow pin is upsized first. A main-tree driver that is already the largest
+# buffer is then split, which keeps the tree's levels, and long wires left slow
+# get repeaters.
 source [file dirname [info script]]/clock_slew.tcl
-set cts_slew_limit 50.0
+set cts_slew_limit {50.0 46.0}
 report_clock_network_slew "after the tree"
 set slew_resized [upsize_clock_drivers $cts_slew_limit 6]
 estimate_parasitics -placement
+
+set slew_split 0
+for {set round 0} {$round < 3} {incr round} {
+  set split [split_clock_drivers $cts_slew_limit clkbuf_split 1]
+  if {!$split} break
+  incr slew_split $split
+  estimate_parasitics -placement
+  incr slew_resized [upsize_clock_drivers $cts_slew_limit 3]
+  estimate_parasitics -placement
+}
 
 set slew_buffers [buffer_slow_clock_pins $cts_slew_limit]
 incr slew_resized [upsize_clock_drivers $cts_slew_limit 3]
 estimate_parasitics -placement
 report_clock_network_slew "after repair"
 set slew_left [dict size [clock_slew_misses $cts_slew_limit]]
-puts "Clock slew: $slew_resized drivers upsized, $slew_buffers buffers added, $slew_left nets still over $cts_slew_limit ps at SS"
+puts "Clock slew: $slew_resized drivers upsized, $slew_split split, $slew_buffers buffers added, $slew_left nets still over the targets at SS"
 
 # CLOCK BALANCE
 # axil_clk is clk divided by two ahead of the block, and the two are timed
@@ -205,7 +219,7 @@ check_placement -verbose
 # repairs them again on wire parasitics.
 estimate_parasitics -placement
 report_clock_network_slew "after timing repair"
-report_clock_slew_misses "after timing repair" 50.0
+report_clock_slew_misses "after timing repair" $cts_slew_limit
 
 # REPORTS
 estimate_parasitics -placement

@@ -117,48 +117,8 @@ if {$balance_steps < 0} {
 
 upsize_clock_drivers $clock_slew_limit 4 none
 
-# A driver that is already the largest buffer is split. A copy of it on the
-# same input net takes the half of its loads that lies farther from it, so
-# each net carries half the pins. On r13's routed layout the BUFx24
-# clkbuf_4_9_0_clk_regs drove eight BUFx24 inputs over 25 x 39 um, and two of
-# them read 61.4 ps at SS. The copy starts on the driver's site and is
-# legalized beside it.
-set split_drivers 0
-foreach name [clock_slew_drivers $clock_slew_limit] {
-  set driver [$block findInst $name]
-  if {$driver eq "NULL"} { error "clock driver $name not found" }
-  set master [$driver getMaster]
-  if {![string match BUF* [$master getName]]} {
-    puts "Clock slew: pins behind $name stay over $clock_slew_limit ps"
-    continue
-  }
-  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-  set loads {}
-  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-  }
-  if {[llength $loads] < 2} {
-    puts "Clock slew: $name has one load and stays over $clock_slew_limit ps"
-    continue
-  }
-  set loads [lsort -real -index 1 $loads]
-  set copy [odb::dbInst_create $block $master clkbuf_split_$split_drivers]
-  set net [odb::dbNet_create $block clknet_split_$split_drivers]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
-    set iterm [lindex $entry 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $copy setLocation {*}[$driver getLocation]
-  $copy setPlacementStatus PLACED
-  puts "Clock slew: $name split, [expr {[llength $loads] - [llength $loads] / 2}] of its [llength $loads] loads behind clkbuf_split_$split_drivers"
-  incr split_drivers
-}
+# A driver that is already the largest buffer is split, as in the tree stage.
+set split_drivers [split_clock_drivers $clock_slew_limit clkbuf_split_eco]
 
 if {$electrical_before > 0} {
   repair_design

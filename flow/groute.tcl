@@ -112,9 +112,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair_timing.rpt
 
+# Hold repair may give up setup. On the first trial of the split tree it put a
+# second hold buffer at s_axis_trk_tvalid, and the ICG enable behind it fell
+# to -26.8 ps. Setup is repaired once more, keeping the hold buffers.
+estimate_parasitics -global_routing
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/route_congestion_repair_setup.rpt
+}
+
 estimate_parasitics -global_routing
 report_clock_network_slew "after timing repair at global route"
-report_clock_slew_misses "at global route" 55.0
+# On r13, routing added up to 5.7 ps over these estimates inside the tree and
+# 4.6 ps at the registers, so pins over 54 and 55 ps here are listed.
+report_clock_slew_misses "at global route" {55.0 54.0}
 puts "After repair at global route:"
 report_worst_slack -max
 report_worst_slack -min
