@@ -63,7 +63,7 @@ Once the tree is built, the SDC is read again with ``::clock_tree_built`` set, s
 Routing
 -------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The global router reserves 70% of M2, 60% of M3 and 10% of M4 to M7, because M2 loses most of its tracks to pin access and the detailed router struggles wherever M2 is crowded (r05, r07). Timing is repaired again on global routes. The kit's technology LEF has no antenna rules, so antenna repair normally does nothing. Fill and decap cells of all three flavours go in before detailed routing, so the router sees every cell that the GDS will hold.
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the supply mesh. The global router reserves 70% of M2, 60% of M3 and 10% of M4 to M7, because M2 loses most of its tracks to pin access and the detailed router struggles wherever M2 is crowded (r05, r07). Timing is repaired again on global routes: setup, then hold, then setup once more with buffer removal off, because hold repair may give up setup and the hold buffers must stay (the first trial of the split tree lost 26.8 ps at a clock gate enable behind a second hold buffer on ``s_axis_trk_tvalid``). The kit's technology LEF has no antenna rules, so antenna repair normally does nothing. Fill and decap cells of all three flavours go in before detailed routing, so the router sees every cell that the GDS will hold.
 
 The port budgets count from the register nearest each clock's mean arrival, which is chosen when the SDC is read. Sign-off chooses it on the extracted layout. The flow first chose it on placement estimates, 10.6 ps later than sign-off's on r08, and repaired hold to that, which left two scan inputs 15.3 ps short at sign-off. Every stage that repairs or reports hold on parasitics now reads the SDC again once its parasitics are loaded: the global route stage after estimating them, and the route, ECO and finish stages after reading the SPEF.
 

@@ -20,6 +20,7 @@ r10  ``33c37b2``  GDS            +3.4      0         +5.1 (FF)   0         0    
 r11  ``8557073``  GDS            +1.4      0         +5.2 (FF)   0         0       20,619      ``r11_clean_build.rst``
 r12  ``baef4b1``  GDS            +1.4      0         +5.2 (FF)   0         0       20,619      ``r12_enable_checks.rst``
 r13  ``802e2ad``  GDS            +0.8      0         +5.1 (FF)   0         0       20,628      ``r13_clock_tree_slew.rst``
+r14  ``5852bd6``  route          +4.5      0         +2.0 (FF)   0         0       --          ``r14_clock_tree_margin.rst``
 ===  ===========  =============  ========  ========  ==========  ========  ======  ==========  ==================================
 
 The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has reached the clock tree. r07 judged the global-route layer reservations on the r04 database. r08 is the first routed layout and GDS, of the r06 netlist; its figures are sign-off's on the extracted layout (hold is worst at SS there), and it has not been through the ECO.
@@ -31,3 +32,5 @@ r11 is the first run of ``make signoff`` from an empty build folder to GDS, ECO,
 r12 is ``make signoff`` from an empty build folder at ``baef4b1``, whose bench checks every SRAM enable in the macro models. No stage input changed, and its databases, netlist and layout picture are those of r11 byte for byte. It is the first run whose sign-off gives SIGNOFF PASS.
 
 r13 is ``make signoff`` from an empty build folder at ``802e2ad``, with the tree stage repairing every pin of the clock tree to the specification's new clock-tree limit. Its tree and global route stages repeat the trial that judged them (attempt D), and its own clock report failed at two inner tree pins at SS (61.4 ps), so it is not signed off.
+
+r14 is ``make signoff`` from an empty build folder at ``5852bd6``, whose tree stage holds the tree to targets set from r13's measured margins and splits slow main-tree drivers. Its stages up to global route repeat the trial that judged them (attempt G). Its figures are the route stage's on the extracted routed layout, before the ECO, and the ECO had not finished when it was recorded.
