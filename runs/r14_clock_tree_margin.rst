@@ -15,7 +15,38 @@ Its synthesis, floorplan, placement and scan stitching repeat r13's databases by
   So on the routed and extracted layout no pin of the clock tree read over 58 ps at SS, where r13 read 61.4 ps on the same reading, and the ECO had no clock driver to upsize or split.
 - The ECO repaired hold and the 14 slew and capacitance violations, which touched 24 nets. The touched-net router routed them in 7 minutes with 114,550 nets held, but left one M2 short between ``net10755`` and ``u_front_end/u_ingress/net12683``. The ECO then took the touched nets' wires off again and started the plain detailed router over the whole die, which had not finished at this commit.
 
-The own clock report on the final layout, the other own checks and sign-off have therefore not run on r14 yet, and release 1.2 is not made.
+The plain router stopped with ``DRT-1231`` (a pin without an access point), and the ECO then took the wires of the 571 nets beside the changed cells off as well and started the plain router again over the whole die. At the commit that records r14 that route was in its second pass, with about 1,100 markers, at 41 to 46 GB. It cannot finish, and the own checks and sign-off after it cannot run, in the time this record was written in, so the stop ends r14 in its ECO.
+
+The project's clock report was run by hand on r14's routed database and the route stage's SPEF, before the ECO (``checks/clock_report.tcl`` with ``DB`` and ``SPEF`` set to them, in each mode with its SDC). Every tree pin is within the limit at every corner:
+
+.. code-block:: text
+
+    Clock network in func: 2401 buffers, 126 clock gates, 1539 dummy loads, 0 other cells, 19525 sink pins
+    Clock-network slew in func, limit 60.0 ps
+    corner   pins  worst_ps     over sink_pins  sink_ps inner_ps  worst pin
+    ss     27657      52.4        0     19525     52.4     50.5  u_front_end/u_regfile/g_entry[14].value[44]$_DFF_P_/CLK
+    tt     27657      47.0        0     19525     47.0     46.0  u_front_end/u_regfile/g_entry[14].value[44]$_DFF_P_/CLK
+    ff     27657      45.3        0     19525     45.3     45.1  u_front_end/u_regfile/g_entry[14].value[44]$_DFF_P_/CLK
+    clock_report: PASS
+
+``shift`` read the same slews at every corner. Against r13's final layout, the worst inner pin went from 61.4 to 50.5 ps at SS and the worst register pin from 56.6 to 52.4 ps:
+
+=============================================  ===================  ===================
+figure                                         r13, final layout    r14, routed layout
+                                                                    before the ECO
+=============================================  ===================  ===================
+tree slew, inner pins, SS / TT / FF (ps)       61.4 / 57.4 / 57.4   50.5 / 46.0 / 45.1
+tree slew, register pins, SS / TT / FF (ps)    56.6 / 52.3 / 52.4   52.4 / 47.0 / 45.3
+clock buffers / gates / dummy loads            2,374 / 126 / 1,539  2,401 / 126 / 1,539
+``clk`` mean arrival, SS / FF (ps)             372.4 / 236.9        369.1 / 235.3
+``clk`` register arrival spread, SS / FF (ps)  74.2 / 53.1          92.3 / 62.6
+``axil_clk`` mean arrival, SS / FF (ps)        360.5 / 223.8        359.7 / 223.3
+setup at SS / hold at FF (ps)                  +0.8 / +5.1          +4.55 / +1.99
+=============================================  ===================  ===================
+
+The ECO changes 24 signal nets and no clock cell, so the final layout's slews can differ from these only where the rerouting moves a clock wire. The register clock arrivals spread more than in r13, 92.3 ps at SS against 74.2 ps on r13's final layout. We have not traced which registers moved. The split copies, each with half the load of the driver it copies, are the largest change to the tree. Setup on the routed layout was still +4.55 ps at SS, against +0.8 ps on r13's final layout.
+
+The own clock report on the final layout, the other own checks, sign-off, ``--release`` and the hand-off have therefore not run on r14, and release 1.2 is not made.
 
 The miss in r13
 ---------------
@@ -85,4 +116,4 @@ Memory
 
 The route stage peaked at 39.8 GB on r13 (``/usr/bin/time``), and the ECO at 15.9 GB. The detailed router's own report shows 5.0 GB after pin access and 34.7 GB after its first pass, and the memory stays there for the later passes. A first pass with ``MALLOC_ARENA_MAX=2`` grew the same way (27.2 GB at 30% of the pass against 27.3 on r13), so the memory is the router's own data and not held in free heap. Sign-off's notes on closing (``signoff help closing``) give 19 GB for a flat 59,000 cells on this kit, and r13 has 115,000 cells and 190,000 fill and decap cells, so 40 GB is in line with them. Attempt E's 44 GB was the full detailed router run inside the ECO's session, on top of that session's timing graph and extracted parasitics. Only the ECO's fallback runs the full router. The touched-net router that the ECO normally uses took 15.9 GB on r13.
 
-r14's route stage peaked at 40.1 GB, the same as r13's. Its ECO's touched-net router ran at about 14 GB, and the plain router after it had reached 38.5 GB in its first pass.
+r14's route stage peaked at 40.1 GB, the same as r13's. Its ECO's touched-net router ran at about 14 GB. The plain router after it, in the same session, reached 46.0 GB by its own report, beside the session's timing graph and parasitics, so the ECO needs more than the route stage only when it falls back to the plain router. A 12 GB swap file was added to the machine during r14 to keep the ECO from the out-of-memory kill that stopped attempt E. Writing the database and starting the plain router in a session of its own would leave the timing data out of it.

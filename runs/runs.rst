@@ -33,4 +33,4 @@ r12 is ``make signoff`` from an empty build folder at ``baef4b1``, whose bench c
 
 r13 is ``make signoff`` from an empty build folder at ``802e2ad``, with the tree stage repairing every pin of the clock tree to the specification's new clock-tree limit. Its tree and global route stages repeat the trial that judged them (attempt D), and its own clock report failed at two inner tree pins at SS (61.4 ps), so it is not signed off.
 
-r14 is ``make signoff`` from an empty build folder at ``5852bd6``, whose tree stage holds the tree to targets set from r13's measured margins and splits slow main-tree drivers. Its stages up to global route repeat the trial that judged them (attempt G). Its figures are the route stage's on the extracted routed layout, before the ECO, and the ECO had not finished when it was recorded.
+r14 is ``make signoff`` from an empty build folder at ``5852bd6``, whose tree stage holds the tree to targets set from r13's measured margins and splits slow main-tree drivers. Its stages up to global route repeat the trial that judged them (attempt G). Its figures are the route stage's on the extracted routed layout, before the ECO. Its ECO fell back to the plain router over the whole die and was stopped before it finished, so it has no final layout.

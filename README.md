@@ -12,14 +12,14 @@ Release 1.1 (commit `baef4b1`, run r12) is signed off against the targets it was
 
 r13 (commit `802e2ad`) is `make signoff SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder. Every tree pin met the limit at TT and FF, and every register pin at every corner, but two inner pins missed it at SS: 61.4 and 61.2 ps at the inputs of two BUFx24 that `clkbuf_4_9_0_clk_regs`, itself a BUFx24, drives over 25 x 39 um. The own clock report therefore failed. Sign-off's own verdict on r13 was `SIGNOFF PASS dvf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with setup +0.8 ps at SS and hold +5.1 ps at FF. Sign-off does not judge a clock-path transition limit, so its electrical check passed with the two pins at 61.4 ps.
 
-We then measured how much routing adds to each tree net's slew over r13's three stages: up to 11.9 ps inside the tree and 9.6 ps at the registers over the tree stage's estimates, and 5.7 and 4.6 ps over global routes. The tree stage now aims at 46 ps inside the tree and 50 ps at the registers, and splits a main-tree driver that is already a BUFx24, so that the tree keeps its balanced levels (`runs/r14_clock_tree_margin.rst`). r14 (commit `5852bd6`) is the clean run of that change. Its routed, extracted layout read no tree pin over 58 ps at SS before the ECO, with setup +4.5 ps at SS and hold +2.0 ps at FF. Its ECO, the clock report on its final layout and sign-off had not finished at this commit, so the design at this commit is **not signed off**, the miss stays in `signoff/pending` with r13's figure, and release 1.2 is not made. Release 1.1 stays the release to use.
+We then measured how much routing adds to each tree net's slew over r13's three stages: up to 11.9 ps inside the tree and 9.6 ps at the registers over the tree stage's estimates, and 5.7 and 4.6 ps over global routes. The tree stage now aims at 46 ps inside the tree and 50 ps at the registers, and splits a main-tree driver that is already a BUFx24, so that the tree keeps its balanced levels (`runs/r14_clock_tree_margin.rst`). r14 (commit `5852bd6`) is the clean run of that change. On its routed, extracted layout, before the ECO, the own clock report (run by hand on the route stage's database and SPEF) read at most 52.4 ps at SS, 47.0 ps at TT and 45.3 ps at FF in both modes, inner pins 50.5 ps at SS, with setup +4.5 ps at SS and hold +2.0 ps at FF. Its ECO left one short in its own router and fell back to the plain router over the whole die, which had not finished when the run was stopped, so r14 has no final layout, own checks or sign-off. The design at this commit is **not signed off**, the miss stays in `signoff/pending` with r13's figure and r14's routed reading, and release 1.2 is not made. Release 1.1 stays the release to use.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +1.4 ps (+165 at TT, +243 at FF), extracted, sign-off | r12, `baef4b1` |
 | hold, 8 ps uncertainty | met at every corner | +11.3 ps at SS, +10.4 at TT, +5.2 at FF | r12, `baef4b1` |
 | clock-pin slew | at most 60 ps at TT | 55.7 ps | r12, `baef4b1` |
-| clock-tree slew, every pin | at most 60 ps at every corner and mode | **missed**: 61.4 ps at SS at two inner pins; 57.4 ps at TT and FF; register pins 56.6 ps at SS (r12: 87.3 ps inner, 59.1 ps at the registers). r14's routed layout before its ECO: no pin over 58 ps at SS | r13, `802e2ad`; r14, `5852bd6` |
+| clock-tree slew, every pin | at most 60 ps at every corner and mode | **missed**: 61.4 ps at SS at two inner pins; 57.4 ps at TT and FF; register pins 56.6 ps at SS (r12: 87.3 ps inner, 59.1 ps at the registers). r14's routed layout before its ECO: 52.4 / 47.0 / 45.3 ps at SS / TT / FF (inner 50.5 ps at SS), in both modes | r13, `802e2ad`; r14, `5852bd6` |
 | port registers from the mean clock arrival | 44.6 ps | 26.6 ps (sign-off, 190 registers), 13.4 ps (own check, scan ports aside) | r12, `baef4b1` |
 | `axil_clk` against `clk`, mean arrival at SS | -- | 0.5 ps late (r08: 32.3 ps late) | r12, `baef4b1` |
 | event interval | one event every 504 cycles | 504 | sign-off bench, r12 |
@@ -80,7 +80,7 @@ The SRAM access checks themselves are part of the bench: the overwrite models in
 
 ## Release
 
-Release 1.2 is not made: r13 missed the clock-tree slew limit at SS, and r14, the clean run of the fix, had not finished (see Status).
+Release 1.2 is not made: r13 missed the clock-tree slew limit at SS, and r14, the clean run of the fix, stopped in its ECO (see Status).
 
 Release 1.1 is commit `baef4b1`, the signed-off release. It builds from its own commit in a fresh clone with an empty build folder, with the tools below:
 
