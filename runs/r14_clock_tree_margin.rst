@@ -15,7 +15,7 @@ Its synthesis, floorplan, placement and scan stitching repeat r13's databases by
   So on the routed and extracted layout no pin of the clock tree read over 58 ps at SS, where r13 read 61.4 ps on the same reading, and the ECO had no clock driver to upsize or split.
 - The ECO repaired hold and the 14 slew and capacitance violations, which touched 24 nets. The touched-net router routed them in 7 minutes with 114,550 nets held, but left one M2 short between ``net10755`` and ``u_front_end/u_ingress/net12683``. The ECO then took the touched nets' wires off again and started the plain detailed router over the whole die, which had not finished at this commit.
 
-The plain router stopped with ``DRT-1231`` (a pin without an access point), and the ECO then took the wires of the 571 nets beside the changed cells off as well and started the plain router again over the whole die. At the commit that records r14 that route was in its second pass, with about 1,100 markers, at 41 to 46 GB. It cannot finish, and the own checks and sign-off after it cannot run, in the time this record was written in, so the stop ends r14 in its ECO.
+The plain router stopped with ``DRT-1231`` (a pin without an access point), and the ECO then took the wires of the 571 nets beside the changed cells off as well and started the plain router again over the whole die. That route was still in its first pass after 20 minutes, with about 1,500 markers, at 41 to 46 GB, with the own checks and sign-off still to come, and r14 was stopped there.
 
 The project's clock report was run by hand on r14's routed database and the route stage's SPEF, before the ECO (``checks/clock_report.tcl`` with ``DB`` and ``SPEF`` set to them, in each mode with its SDC). Every tree pin is within the limit at every corner:
 
