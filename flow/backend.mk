@@ -16,7 +16,8 @@ scan_stitch_inputs = $(BACKEND_DIR)/place.odb flow/scan_stitch.tcl $(backend_com
 cts_inputs = $(BACKEND_DIR)/scan_stitch.odb flow/cts.tcl flow/clock_slew.tcl $(backend_common)
 groute_inputs = $(BACKEND_DIR)/cts.odb flow/groute.tcl flow/clock_slew.tcl $(backend_common)
 route_inputs = $(BACKEND_DIR)/groute.odb flow/route.tcl $(backend_common)
-eco_inputs = $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef flow/eco.tcl flow/clock_slew.tcl flow/eco_route.tcl $(backend_common)
+eco_inputs = $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef flow/eco.sh flow/eco.tcl flow/eco_route_round.tcl \
+  flow/eco_plain_route.tcl flow/eco_timing.tcl flow/clock_slew.tcl flow/eco_route.tcl $(backend_common)
 finish_inputs = $(BACKEND_DIR)/eco.odb flow/finish.tcl flow/supply_stacks.tcl flow/layout_image.py $(backend_common)
 
 .PHONY: backend-force
@@ -56,8 +57,7 @@ $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef &: $(BACKEND_DIR)/route.input
 	@grep -E 'Number of violations|^(worst slack|tns|Elapsed)' $(BACKEND_DIR)/route.log | tail -n 6
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.inputs
-	$(call backend_run,eco)
-	@grep -E '^(Routed design|No violations|Setup|Elapsed)' $(BACKEND_DIR)/eco.log
+	BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) THREADS=$(BACKEND_THREADS) sh flow/eco.sh
 
 $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.gds \
   $(BACKEND_DIR)/final.spef &: $(BACKEND_DIR)/finish.inputs

@@ -60,7 +60,9 @@ puts [format "Routed design: setup %.1f ps, hold %.1f ps, %d slew or capacitance
 
 if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $clock_slew_before == 0 && $balance_steps == 0} {
   puts "No violations, the routed design passes unchanged"
-  write_db $build/eco.odb
+  write_db $build/eco_edit.odb
+  set channel [open $build/eco_nets.txt w]
+  close $channel
   exit
 }
 
@@ -178,88 +180,15 @@ dict for {name signature} $after {
   lappend touched $name
 }
 
-proc destroy_wires {block names} {
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-
-# Nets with a pin on a cell within a micron of a new, moved or resized cell.
-proc neighbour_nets {block touched} {
-  set dbu [$block getDbUnitsPerMicron]
-  set changed {}
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set key [$inst getName]
-      if {[dict exists $::placed_before $key] && [dict get $::placed_before $key] eq [[$inst getMaster] getName] \
-        && [dict get $::location_before $key] eq [$inst getLocation]} continue
-      dict set changed $key [$inst getBBox]
-    }
-  }
-  set neighbours {}
-  dict for {key box} $changed {
-    set x0 [expr {[$box xMin] - $dbu}]
-    set y0 [expr {[$box yMin] - $dbu}]
-    set x1 [expr {[$box xMax] + $dbu}]
-    set y1 [expr {[$box yMax] + $dbu}]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set neighbours [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $neighbours]
-}
-
+source [file dirname [info script]]/eco_route.tcl
 destroy_wires $block $touched
 puts "Rerouting [llength $touched] touched nets"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
-# Only the touched nets are routed, and every other wire is held as it is. A
-# plain detailed_route on the routed block spends whole passes over the die
-# (55 minutes for the first on r08). When the held wires leave the touched
-# nets no clean way, their wires come off again and the plain router takes
-# over, moving neighbours as it needs.
-source [file dirname [info script]]/eco_route.tcl
-set route_args [list -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log -verbose 1]
-if {[catch {eco_detailed_route $touched $build/eco_route [ord::thread_count]} message]} {
-  puts "ECO route: $message"
-  destroy_wires $block $touched
-  # An untouched net beside a changed cell can lose its pin access (DRT-1231).
-  # The router then gets the wires of every net next to a changed cell as well.
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "Detailed route stopped: $message"
-    set neighbours [neighbour_nets $block $touched]
-    destroy_wires $block $neighbours
-    puts "Rerouting [llength $neighbours] nets beside the changed cells as well"
-    detailed_route {*}$route_args
-  }
-}
-
-check_antennas -report_file $build/eco_antennas.rpt
-if {![design_is_routed]} { error "some nets are left unrouted after the ECO" }
-
-write_db $build/eco.odb
-
-# TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $build/eco.spef
-}
-read_sdc $sdc_file
-puts [format "Setup %.1f ps to %.1f ps, hold %.1f ps to %.1f ps, electrical violations %d to %d, clock nets over %.0f ps %d to %d, axil_clk after clk %.1f ps to %.1f ps" \
-  $setup_before [worst max] $hold_before [worst min] $electrical_before [electrical_violations] \
-  $clock_slew_limit $clock_slew_before [llength [clock_slew_drivers $clock_slew_limit]] $balance_before [balance_offset]]
-report_tns -max
-report_tns -min
+# The touched nets are routed in openroad processes of their own, without the
+# timing graph and parasitics (flow/eco.sh): the edited database and the list
+# of touched nets are written here.
+write_db $build/eco_edit.odb
+set channel [open $build/eco_nets.txt w]
+puts $channel [join $touched "\n"]
+close $channel

@@ -1,3 +1,12 @@
+proc destroy_wires {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
 # Shapes of a routed wire in path order, each as {layer xMin yMin xMax yMax}
 # or {via name x y}.
 proc wire_shapes {wire} {
@@ -235,6 +244,7 @@ proc eco_detailed_route {net_names work_dir threads {iterations 20} {full_check 
   set drc_file $work_dir/eco_route_drc.rpt
   file delete $drc_file
   set_thread_count $threads
+  set ::eco_route_result [dict create stopped 1 drc_file $drc_file]
   set failed [catch {
     detailed_route -output_drc $drc_file -output_maze $work_dir/eco_route_maze.log \
       -droute_end_iter $iterations -verbose 1
@@ -313,10 +323,14 @@ proc eco_detailed_route {net_names work_dir threads {iterations 20} {full_check 
   }
   set check_end [clock milliseconds]
   set unrouted {}
+  set unrouted_nets {}
   dict for {name net} $routed {
     if {[$net getITermCount] + [$net getBTermCount] < 2} continue
     set pins [unreached_pins $net]
-    if {[llength $pins]} { lappend unrouted "$name ([join $pins { }])" }
+    if {[llength $pins]} {
+      lappend unrouted "$name ([join $pins { }])"
+      lappend unrouted_nets $name
+    }
   }
   set changed {}
   foreach net $held {
@@ -349,6 +363,10 @@ proc eco_detailed_route {net_names work_dir threads {iterations 20} {full_check 
   }
   puts [format "ECO route: %d nets not reaching every pin, %d held nets changed, %d of %d held pins without access points, %d with others" \
     [llength $unrouted] [llength $changed] [llength $lost_access] [expr {[llength $access] / 2}] $moved_access]
+  # The caller reads the full lists here, since the errors below name at most
+  # twenty nets.
+  set ::eco_route_result [dict create violations $violations drc_file $drc_file \
+    unrouted $unrouted_nets changed $changed lost_access $lost_access]
   if {$violations} { error "ECO route: $violations violations left, see $drc_file" }
   if {$ours} { error "ECO route: $ours violations on routed nets, see $check_file" }
   if {[llength $unrouted]} { error "ECO route: nets not reaching every pin: [lrange $unrouted 0 19]" }
