@@ -13,7 +13,7 @@ target           script               reads                          writes
 ``cts``          ``cts.tcl``          ``scan_stitch.odb``            ``cts.odb``
 ``groute``       ``groute.tcl``       ``cts.odb``                    ``groute.odb``
 ``route``        ``route.tcl``        ``groute.odb``                 ``route.odb``, ``route.spef``
-``eco``          ``eco.tcl``          ``route.odb``                  ``eco.odb``
+``eco``          ``eco.sh``           ``route.odb``, ``route.spef``  ``eco.odb``
 ``finish``       ``finish.tcl``       ``eco.odb``                    ``final.odb``, ``.def``, ``.v``, ``.gds``, ``.spef``, ``.png``
 ``views``        ``views.tcl``        ``final.odb``, ``final.spef``  ``dvf.lef``, ``dvf_ss.lib``, ``dvf_ff.lib``
 ===============  ===================  =============================  ==============================================================
@@ -80,7 +80,22 @@ ECO
 
 The ECO stage reads the route SPEF for both corners. If setup and hold are met, no net breaks a slew or capacitance limit (neither the kit nor the SDC limits fanout), no register clock pin is over 64 ps at SS and ``axil_clk`` is within 25 ps (about one balance stage) of ``clk``, it passes the database on unchanged. Otherwise it removes the fill, trims the ``axil_clk`` balance chain, upsizes the drivers of clock nets with a slow pin, repairs the electrical limits (``repair_design``) when any is broken, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move.
 
-Only the nets whose pins, cells or places changed lose their wiring before the incremental global route, and only they are routed again (``flow/eco_route.tcl``). A plain detailed route on the routed block visits the whole die in every pass and moves neighbouring wires (55 minutes for the first pass at six threads on r08, 38 GB). So every other signal net is held: its wire is detached, its shapes are copied to special wiring that the router treats as fixed, and its guides and pin access points are set aside, and all of it is restored after the route. The stage fails if the router leaves a violation, a routed net misses a pin, or a held net's wiring or access points changed. On the flow scripts' ``gcd`` example 16 touched nets routed in 11 s with every held wire unchanged. On a copy of this design's global-route database, whose other nets had no wires yet, 50 nets routed in 6 minutes at four threads with 114,785 nets held, each pass still about 2 minutes over the whole die. It has not yet run on a routed database of this design. Where the held wires leave a touched net no clean way, the touched wires come off again and the plain router takes over, and if that stops because a pin of an untouched net has lost its access (DRT-1231), the wires of every net with a pin on a cell within a micron of a changed cell come off as well.
+Only the nets whose pins, cells or places changed lose their wiring before the incremental global route, and only they are routed again (``flow/eco_route.tcl``). A plain detailed route on the routed block visits the whole die in every pass and moves neighbouring wires (55 minutes for the first pass at six threads on r08, 38 GB). So every other signal net is held: its wire is detached, its shapes are copied to special wiring that the router treats as fixed, and its guides and pin access points are set aside, and all of it is restored after the route. On the flow scripts' ``gcd`` example 16 touched nets routed in 11 s with every held wire unchanged.
+
+The stage runs as four kinds of OpenROAD process, in order (``flow/eco.sh``):
+
+===================  ==========================  ============================================================
+step                 script                      does
+===================  ==========================  ============================================================
+edit                 ``eco.tcl``                 reads the route SPEF, makes the edits above, writes ``eco_edit.odb`` and the touched nets
+route rounds         ``eco_route_round.tcl``     routes the listed nets with every other net held, writes ``eco_round_N.odb``
+plain route          ``eco_plain_route.tcl``     only when round 3 leaves markers, under a limit of 150 minutes
+timing               ``eco_timing.tcl``          checks antennas and routing, writes ``eco.odb``, extracts and reports timing
+===================  ==========================  ============================================================
+
+Only the edit and timing steps hold the timing graph and parasitics. The touched-net router allows one call in a process, because pin access leaves the router holding the block as it read it, so each round is a fresh process. A round that leaves markers writes its database anyway, and the next round also takes off the wires of every net that a marker names or that has a wire within 0.1 um of one, since the report can name a held net for the shape of another. A round fails the stage outright if a held net's wiring or pin access changed, because another round would not mend that. The plain router is the last resort: it takes the listed nets' wires off and routes the block as a whole, moving other wires as it needs. It runs without timing data and is stopped at its time limit. The stage prints the path it took and the markers after each round, writes ``eco.odb`` only from a database with no marker, and otherwise fails and lists the markers.
+
+r14's first ECO ran the plain router inside the edit process after its touched-net route left one short, and grew to 46 GB without finishing. On the same routed database, the rounds cleared that short in the second round, in 23 minutes at 9.6 GB (``runs/r14_clock_tree_margin.rst``).
 
 Outputs
 -------

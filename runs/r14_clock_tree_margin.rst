@@ -3,7 +3,9 @@ r14: clock-tree margins, split main-tree drivers, clean build
 
 r14 is ``make signoff SIGNOFF_ARGS=--record`` at eight threads in a fresh clone of commit ``5852bd6`` with an empty build folder, from synthesis to GDS, ECO, views, own checks and sign-off in one go.
 
-Its synthesis, floorplan, placement and scan stitching repeat r13's databases byte for byte, and its tree and global route stages repeat trial G (below) byte for byte. At the commit that records it, r14 had routed and was in its ECO:
+Its synthesis, floorplan, placement and scan stitching repeat r13's databases byte for byte, and its tree and global route stages repeat trial G (below) byte for byte. r14 routed, and its ECO was stopped after it fell back to the plain router over the whole die. The ECO was then changed to route in rounds, each in a process of its own, and run again with every stage after it in r14's build folder at commit ``9a94dfd`` (below). Sign-off itself was not run on r14's build. r15 is the clean run of ``9a94dfd``.
+
+The first ECO, at ``5852bd6``:
 
 - Detailed routing took seven passes (27,933, 2,858, 1,700, 43, 1, 1 and 0 markers) in 121 minutes, at 40.1 GB at the peak. On the extracted routed layout the route stage read setup +4.55 ps at SS and hold +1.99 ps at FF.
 - The ECO read the same layout before any edit:
@@ -13,9 +15,51 @@ Its synthesis, floorplan, placement and scan stitching repeat r13's databases by
       Routed design: setup 4.5 ps, hold 2.0 ps, 14 slew or capacitance violations, 0 clock nets over 58 ps at a pin, axil_clk -9.3 ps after clk
 
   So on the routed and extracted layout no pin of the clock tree read over 58 ps at SS, where r13 read 61.4 ps on the same reading, and the ECO had no clock driver to upsize or split.
-- The ECO repaired hold and the 14 slew and capacitance violations, which touched 24 nets. The touched-net router routed them in 7 minutes with 114,550 nets held, but left one M2 short between ``net10755`` and ``u_front_end/u_ingress/net12683``. The ECO then took the touched nets' wires off again and started the plain detailed router over the whole die, which had not finished at this commit.
+- The ECO repaired hold and the 14 slew and capacitance violations, which touched 24 nets. The touched-net router routed them in 7 minutes with 114,550 nets held, but left one M2 short between ``net10755`` and ``u_front_end/u_ingress/net12683``. The ECO then took the touched nets' wires off again and started the plain detailed router over the whole die, in its own session beside the timing graph and parasitics.
+- The plain router stopped with ``DRT-1231`` (a pin without an access point), and the ECO then took the wires of the 571 nets beside the changed cells off as well and started the plain router again over the whole die. That route was still in its first pass after 20 minutes, with about 1,500 markers, at 41 to 46 GB, with the own checks and sign-off still to come, and r14 was stopped there.
 
-The plain router stopped with ``DRT-1231`` (a pin without an access point), and the ECO then took the wires of the 571 nets beside the changed cells off as well and started the plain router again over the whole die. That route was still in its first pass after 20 minutes, with about 1,500 markers, at 41 to 46 GB, with the own checks and sign-off still to come, and r14 was stopped there.
+The ECO in rounds
+-----------------
+
+At ``9a94dfd`` the ECO writes its edited database and the touched nets, and routes them in rounds, each in a fresh OpenROAD process that holds no timing data. A round that leaves markers hands every net at a marker to the next. The plain router is only the last resort after three rounds, in a process of its own with a limit of 150 minutes, and ``eco.odb`` is written only from a database with no marker (``doc/backend.rst``, ECO).
+
+In r14's build folder, ``make eco`` at ``9a94dfd`` redid only the ECO, since only its inputs' content had changed. Synthesis to route kept their databases, because none of their inputs changed. ``make finish`` and ``make check-clock-report`` followed. The ECO took the touched-net router's path and was clean after its second round:
+
+.. code-block:: text
+
+    Routed design: setup 4.5 ps, hold 2.0 ps, 14 slew or capacitance violations, 0 clock nets over 58 ps at a pin, axil_clk -9.3 ps after clk
+    ECO route round 1: 1 markers, 0 nets not reaching every pin; next round routes 25 nets (1 added: net10755)
+    ECO route round 2: 0 markers, every net reaches its pins
+    ECO route: path: touched-net router, clean after round 2
+    Setup after the ECO 5.9 ps, hold 4.8 ps, 0 slew or capacitance violations, 0 clock nets over 58 ps at a pin, axil_clk -9.9 ps after clk
+
+==============  =====================  =======  =========  ===============================================
+step            process                minutes  peak (GB)  result
+==============  =====================  =======  =========  ===============================================
+edit            timing graph and SPEF  6.1      5.7        4 buffers on 2 slew nets, 11 hold buffers, 24 nets touched
+round 1         router, 24 nets        6.8      9.6        1 marker (the M2 short of the first ECO)
+round 2         router, 25 nets        5.2      9.6        0 markers, no held net changed
+timing          timing graph           5.0      3.6        ``eco.odb``, setup +5.9 ps, hold +4.8 ps
+==============  =====================  =======  =========  ===============================================
+
+The stage took 23.1 minutes at 9.6 GB at the peak, against 16.2 minutes and 15.9 GB for r13's ECO in one process, and 46 GB without an end for r14's first. The round-1 short is the same one at the same place as in the first ECO, so the router repeats at a fixed thread count here too. The finish stage then read setup +5.91 ps at SS and hold +4.76 ps at FF on the final extraction.
+
+The own clock report on r14's final layout passed in both modes, with the same slews as on the routed layout:
+
+.. code-block:: text
+
+    Clock network in func: 2401 buffers, 126 clock gates, 1539 dummy loads, 0 other cells, 19525 sink pins
+    Clock-network slew in func, limit 60.0 ps
+    corner   pins  worst_ps     over sink_pins  sink_ps inner_ps  worst pin
+    ss     27657      52.4        0     19525     52.4     50.5  u_front_end/u_regfile/g_entry[14].value[44]$_DFF_P_/CLK
+    tt     27657      47.0        0     19525     47.0     46.0  u_front_end/u_regfile/g_entry[14].value[44]$_DFF_P_/CLK
+    ff     27657      45.3        0     19525     45.3     45.1  u_front_end/u_regfile/g_entry[14].value[44]$_DFF_P_/CLK
+    clock_report: PASS
+
+``shift`` read the same table and passed. The register arrival spread for ``clk`` stayed at 92.3 ps at SS and 62.6 ps at FF, with the port registers within 13.1 ps of the mean (limit 44.5 ps).
+
+The routed layout before the ECO
+--------------------------------
 
 The project's clock report was run by hand on r14's routed database and the route stage's SPEF, before the ECO (``checks/clock_report.tcl`` with ``DB`` and ``SPEF`` set to them, in each mode with its SDC). Every tree pin is within the limit at every corner:
 
@@ -44,9 +88,33 @@ clock buffers / gates / dummy loads            2,374 / 126 / 1,539  2,401 / 126 
 setup at SS / hold at FF (ps)                  +0.8 / +5.1          +4.55 / +1.99
 =============================================  ===================  ===================
 
-The ECO changes 24 signal nets and no clock cell, so the final layout's slews can differ from these only where the rerouting moves a clock wire. The register clock arrivals spread more than in r13, 92.3 ps at SS against 74.2 ps on r13's final layout. We have not traced which registers moved. The split copies, each with half the load of the driver it copies, are the largest change to the tree. Setup on the routed layout was still +4.55 ps at SS, against +0.8 ps on r13's final layout.
+The ECO changes 24 signal nets and no clock cell, and the final layout read the same slews. Setup on the routed layout was +4.55 ps at SS, against +0.8 ps on r13's final layout.
 
-The own clock report on the final layout, the other own checks, sign-off, ``--release`` and the hand-off have therefore not run on r14, and release 1.2 is not made.
+
+What the route stage left to the ECO
+------------------------------------
+
+We read r14's routed database with the route stage's SPEF, and its global-route database on global-route parasitics, in read-only OpenROAD sessions, and changed no stage for this.
+
+The 14 slew violations are 14 pins on two nets, each driven by the QN of an SDFHx1, the kit's only scan flop. No capacitance limit was broken.
+
+==========================================  =====  =========================  ==========  ======
+driver (SDFHx1 QN)                          loads  worst pin                  global      routed
+                                                                              route (ps)  (ps)
+==========================================  =====  =========================  ==========  ======
+``u_back_end/u_clusterer/g_entry[1].z[7]``  10     ``g_entry[11].y[2]/SI``    318.5       342.9
+``g_lane[0].u_lane/anchor_held[29]``        2      ``anchor_held[35]/SI``     301.8       344.9
+==========================================  =====  =========================  ==========  ======
+
+Both nets were within the 320 ps transition limit at global route, by 1.5 and 18.2 ps at their worst pins, and the routed wire took them 23 to 25 ps over it. The driver has no larger size, so only a buffer repairs them. The global route stage repairs to the limit itself, and the route stage repairs nothing after detailed routing. The ECO's ``repair_design`` put two buffers on each net (``Inserted 4 buffers in 2 nets``).
+
+The hold repair that the ECO made is for the 8 endpoints under its 5 ps margin at FF. The worst was +1.99 ps, so none missed hold. Three are write-data inputs of track buffer 1 (``wd_in[17]``, ``[22]`` and ``[21]`` of ``u_front_end/u_track_buffer/g_buffer[1]``, from ``u_ingress/y_shifted``, +1.99 to +4.82 ps), three are ``g_lane[0].u_lane/anchor_held`` bits from the anchor FIFO's read pointer (+2.70 to +4.87 ps), and two are ``u_clusterer/g_entry[5].r`` bits from ``update_r`` (+3.02 and +4.91 ps). ``repair_timing -hold`` put in 11 hold buffers, and no delay cell was needed. r13's ECO repaired 38 nets, and r13's final layout had no hold endpoint under 5 ps.
+
+The register arrival spread of 92.3 ps at SS is set by two registers. ``u_clusterer/g_entry[5].r[7]`` and ``g_entry[5].r[9]`` arrive at 431.4 and 430.5 ps, each alone behind a BUFx16f repeater, and both repeaters hang from a third BUFx16f repeater under ``clkbuf_2_3_0`` of the ``g_entry[5].position_clk`` gated branch. The tree stage's repair for slow pins put the three in. It first gave each of the two registers a repeater of its own, and a later round, finding both repeaters' inputs still slow, put the third in front of them (``cts.log``: ``Clock slew: 2 pins of clkbuf_2_3_0_u_back_end/u_clusterer/g_entry[5].position_clk behind a new buffer at (152.9, 82.5) um``). Every other register arrives by 413.4 ps, so without these two the spread is 74.3 ps. The earliest group is the same as in r13: the ten leaf buffers of the gated ``u_back_end/u_bdt/features_clk`` branch, at 339.1 to 341.5 ps (r13 337.5 to 340.2 ps). The latest groups after the two are the other gated clusterer entries behind one repeater (``g_entry[4]``, ``[9]`` and ``[15]``, 405 to 408 ps), and two ``u_sorter/handoff_clk`` leaves behind the split copies ``clkbuf_split_13`` and ``clkbuf_split_14`` and a repeater each (405.3 and 409.2 ps mean, up to 413.4 ps). On r13 the latest registers, at 411.7 ps, sat behind one repeater each in the same gated clusterer entries.
+
+The cost in hold at FF is local. ``update_r[7]`` to ``g_entry[5].r[7]`` has its capture clock 39.3 ps later than its launch clock at FF and read +3.02 ps of hold (r13's final layout: 28.4 ps and +7.23 ps). Over every register-to-register path under 10 ps of hold at FF, r14's routed layout has 218, of which 176 capture later than they launch, with a mean skew of +6.8 ps. r13's final layout has 181, 141 and +3.3 ps. The route stage left hold met. The margin that the ECO then restored cost 11 hold buffers.
+
+For the next change to the tree, these point at the repair for slow pins rather than at the split: a chain of repeaters in front of single registers delays them by about 25 ps a level. The split copies add no level and do not set the spread. Margin in the global route stage's ``repair_design`` would keep flop outputs that are close to the transition limit from going over it once routed.
 
 The miss in r13
 ---------------

@@ -20,7 +20,7 @@ r10  ``33c37b2``  GDS            +3.4      0         +5.1 (FF)   0         0    
 r11  ``8557073``  GDS            +1.4      0         +5.2 (FF)   0         0       20,619      ``r11_clean_build.rst``
 r12  ``baef4b1``  GDS            +1.4      0         +5.2 (FF)   0         0       20,619      ``r12_enable_checks.rst``
 r13  ``802e2ad``  GDS            +0.8      0         +5.1 (FF)   0         0       20,628      ``r13_clock_tree_slew.rst``
-r14  ``5852bd6``  route          +4.5      0         +2.0 (FF)   0         0       --          ``r14_clock_tree_margin.rst``
+r14  ``9a94dfd``  GDS            +5.9      0         +4.8 (FF)   0         0       20,651      ``r14_clock_tree_margin.rst``
 ===  ===========  =============  ========  ========  ==========  ========  ======  ==========  ==================================
 
 The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has reached the clock tree. r07 judged the global-route layer reservations on the r04 database. r08 is the first routed layout and GDS, of the r06 netlist; its figures are sign-off's on the extracted layout (hold is worst at SS there), and it has not been through the ECO.
@@ -33,4 +33,4 @@ r12 is ``make signoff`` from an empty build folder at ``baef4b1``, whose bench c
 
 r13 is ``make signoff`` from an empty build folder at ``802e2ad``, with the tree stage repairing every pin of the clock tree to the specification's new clock-tree limit. Its tree and global route stages repeat the trial that judged them (attempt D), and its own clock report failed at two inner tree pins at SS (61.4 ps), so it is not signed off.
 
-r14 is ``make signoff`` from an empty build folder at ``5852bd6``, whose tree stage holds the tree to targets set from r13's measured margins and splits slow main-tree drivers. Its stages up to global route repeat the trial that judged them (attempt G). Its figures are the route stage's on the extracted routed layout, before the ECO. Its ECO fell back to the plain router over the whole die and was stopped before it finished, so it has no final layout.
+r14 is ``make signoff`` from an empty build folder at ``5852bd6``, whose tree stage holds the tree to targets set from r13's measured margins and splits slow main-tree drivers. Its stages up to global route repeat the trial that judged them (attempt G). Its first ECO fell back to the plain router over the whole die and was stopped before it finished. The ECO and every stage after it were then run again in its build folder at ``9a94dfd``, whose ECO routes in rounds, and its figures are the finish stage's on that final layout (DRC as the router's markers). Sign-off was not run on it.

@@ -12,7 +12,7 @@ Release 1.1 (commit `baef4b1`, run r12) is signed off against the targets it was
 
 r13 (commit `802e2ad`) is `make signoff SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder. Every tree pin met the limit at TT and FF, and every register pin at every corner, but two inner pins missed it at SS: 61.4 and 61.2 ps at the inputs of two BUFx24 that `clkbuf_4_9_0_clk_regs`, itself a BUFx24, drives over 25 x 39 um. The own clock report therefore failed. Sign-off's own verdict on r13 was `SIGNOFF PASS dvf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with setup +0.8 ps at SS and hold +5.1 ps at FF. Sign-off does not judge a clock-path transition limit, so its electrical check passed with the two pins at 61.4 ps.
 
-We then measured how much routing adds to each tree net's slew over r13's three stages: up to 11.9 ps inside the tree and 9.6 ps at the registers over the tree stage's estimates, and 5.7 and 4.6 ps over global routes. The tree stage now aims at 46 ps inside the tree and 50 ps at the registers, and splits a main-tree driver that is already a BUFx24, so that the tree keeps its balanced levels (`runs/r14_clock_tree_margin.rst`). r14 (commit `5852bd6`) is the clean run of that change. On its routed, extracted layout, before the ECO, the own clock report (run by hand on the route stage's database and SPEF) read at most 52.4 ps at SS, 47.0 ps at TT and 45.3 ps at FF in both modes, inner pins 50.5 ps at SS, with setup +4.5 ps at SS and hold +2.0 ps at FF. Its ECO left one short in its own router and fell back to the plain router over the whole die, which had not finished when the run was stopped, so r14 has no final layout, own checks or sign-off. The design at this commit is **not signed off**, the miss stays in `signoff/pending` with r13's figure and r14's routed reading, and release 1.2 is not made. Release 1.1 stays the release to use.
+We then measured how much routing adds to each tree net's slew over r13's three stages: up to 11.9 ps inside the tree and 9.6 ps at the registers over the tree stage's estimates, and 5.7 and 4.6 ps over global routes. The tree stage now aims at 46 ps inside the tree and 50 ps at the registers, and splits a main-tree driver that is already a BUFx24, so that the tree keeps its balanced levels (`runs/r14_clock_tree_margin.rst`). r14 (commit `5852bd6`) is the clean run of that change. On its routed, extracted layout, before the ECO, the own clock report (run by hand on the route stage's database and SPEF) read at most 52.4 ps at SS, 47.0 ps at TT and 45.3 ps at FF in both modes, inner pins 50.5 ps at SS, with setup +4.5 ps at SS and hold +2.0 ps at FF. Its first ECO left one short in its own router and fell back to the plain router over the whole die, which had not finished when the run was stopped. The ECO now routes the touched nets in rounds, each in a fresh process without timing data, and hands the nets at any marker to the next round. Run again in r14's build folder at commit `9a94dfd`, it cleared the short in its second round, in 23 minutes at 9.6 GB, and the own clock report passed on the final layout in both modes with the same slews, with setup +5.9 ps at SS and hold +4.8 ps at FF (`runs/r14_clock_tree_margin.rst`). Sign-off was not run on that build. The design at this commit is **not signed off**, the miss stays in `signoff/pending` until a clean run passes, and release 1.2 is not made. Release 1.1 stays the release to use.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
