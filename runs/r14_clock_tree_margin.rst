@@ -58,6 +58,21 @@ The own clock report on r14's final layout passed in both modes, with the same s
 
 ``shift`` read the same table and passed. The register arrival spread for ``clk`` stayed at 92.3 ps at SS and 62.6 ps at FF, with the port registers within 13.1 ps of the mean (limit 44.5 ps).
 
+The stage's failure path was run once on a copy of r14's routed database and SPEF, with one round and a plain-route limit of two minutes (``ECO_ROUTE_ROUNDS=1 ECO_PLAIN_ROUTE_MINUTES=2 sh flow/eco.sh`` with ``BUILD`` set to the copy). Round 1 left the same short, the plain router was stopped at its limit, and the stage failed with the marker listed and wrote no ``eco.odb``:
+
+.. code-block:: text
+
+    ECO route: markers left after 1 rounds, the plain router takes over with a limit of 2 minutes
+    eco_plain: Elapsed 121.53 s, peak 11588708 kB, exit 124
+    ECO plain route: stopped at its time limit
+    Markers left (/var/cache/dvf-ecodemo/flow/eco_route_1/eco_route_drc.rpt):
+    violation type: Short
+    	srcs: net:net10755 net:u_front_end/u_ingress/net12683
+    	bbox = (29.5150, 63.9360) - (29.5520, 63.9540) on Layer M2
+    ECO stage failed: no route without markers
+
+The plain router's full run has not been timed on this design, since no round has yet left markers after the third.
+
 The routed layout before the ECO
 --------------------------------
 
