@@ -93,9 +93,9 @@ plain route          ``eco_plain_route.tcl``     only when round 3 leaves marker
 timing               ``eco_timing.tcl``          checks antennas and routing, writes ``eco.odb``, extracts and reports timing
 ===================  ==========================  ============================================================
 
-Only the edit and timing steps hold the timing graph and parasitics. The touched-net router allows one call in a process, because pin access leaves the router holding the block as it read it, so each round is a fresh process. A round that leaves markers writes its database anyway, and the next round also takes off the wires of every net that a marker names or that has a wire within 0.1 um of one, since the report can name a held net for the shape of another. A round fails the stage outright if a held net's wiring or pin access changed, because another round would not mend that. The plain router is the last resort: it takes the listed nets' wires off and routes the block as a whole, moving other wires as it needs. It runs without timing data and is stopped at its time limit. The stage prints the path it took and the markers after each round, writes ``eco.odb`` only from a database with no marker, and otherwise fails and lists the markers.
+Only the edit and timing steps hold the timing graph and parasitics. The touched-net router allows one call in a process, because pin access leaves the router holding the block as it read it, so each round is a fresh process. A round that leaves markers writes its database anyway, and the next round also takes off the wires of every net that a marker names or that has a wire within 0.1 um of one, since the report can name a held net for the shape of another. A round fails the stage outright if a held net's wiring or pin access changed, because another round would not mend that. The plain router is the last resort: it takes the listed nets' wires off and routes the block as a whole, moving other wires as it needs. It runs without timing data and is stopped at its time limit. The stage prints the path it took and the markers after each round, writes ``eco.odb`` only from a database on which the router reports no marker, and otherwise fails and lists the markers. The router's report does not cover every rule against held wires: on r15 sign-off's routing check found five corner-spacing and end-of-line markers between routed and held nets after a clean round, so a design rule check around the routed nets still has to be added to the rounds.
 
-r14's first ECO ran the plain router inside the edit process after its touched-net route left one short, and grew to 46 GB without finishing. On the same routed database, the rounds cleared that short in the second round, in 23 minutes at 9.6 GB (``runs/r14_clock_tree_margin.rst``).
+r14's first ECO ran the plain router inside the edit process after its touched-net route left one short, and grew to 46 GB without finishing. On the same routed database, the rounds cleared that short in the second round, in 23 minutes at 9.6 GB (``runs/r14_clock_tree_margin.rst``, ``runs/r15_eco_rounds.rst``).
 
 Outputs
 -------

@@ -42,7 +42,7 @@ round 2         router, 25 nets        5.2      9.6        0 markers, no held ne
 timing          timing graph           5.0      3.6        ``eco.odb``, setup +5.9 ps, hold +4.8 ps
 ==============  =====================  =======  =========  ===============================================
 
-The stage took 23.1 minutes at 9.6 GB at the peak, against 16.2 minutes and 15.9 GB for r13's ECO in one process, and 46 GB without an end for r14's first. The round-1 short is the same one at the same place as in the first ECO, so the router repeats at a fixed thread count here too. The finish stage then read setup +5.91 ps at SS and hold +4.76 ps at FF on the final extraction.
+Sign-off's routing check later found five markers on two of the nets that the rounds routed, which the router's own report had not shown (``runs/r15_eco_rounds.rst``, on r15's final layout, which is this one byte for byte). The stage took 23.1 minutes at 9.6 GB at the peak, against 16.2 minutes and 15.9 GB for r13's ECO in one process, and 46 GB without an end for r14's first. The round-1 short is the same one at the same place as in the first ECO, so the router repeats at a fixed thread count here too. The finish stage then read setup +5.91 ps at SS and hold +4.76 ps at FF on the final extraction.
 
 The own clock report on r14's final layout passed in both modes, with the same slews as on the routed layout:
 

@@ -20,7 +20,8 @@ r10  ``33c37b2``  GDS            +3.4      0         +5.1 (FF)   0         0    
 r11  ``8557073``  GDS            +1.4      0         +5.2 (FF)   0         0       20,619      ``r11_clean_build.rst``
 r12  ``baef4b1``  GDS            +1.4      0         +5.2 (FF)   0         0       20,619      ``r12_enable_checks.rst``
 r13  ``802e2ad``  GDS            +0.8      0         +5.1 (FF)   0         0       20,628      ``r13_clock_tree_slew.rst``
-r14  ``9a94dfd``  GDS            +5.9      0         +4.8 (FF)   0         0       20,651      ``r14_clock_tree_margin.rst``
+r14  ``9a94dfd``  GDS            +5.9      0         +4.8 (FF)   0         5       20,651      ``r14_clock_tree_margin.rst``
+r15  ``9a94dfd``  GDS            +5.9      0         +4.8 (FF)   0         5       20,651      ``r15_eco_rounds.rst``
 ===  ===========  =============  ========  ========  ==========  ========  ======  ==========  ==================================
 
 The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has reached the clock tree. r07 judged the global-route layer reservations on the r04 database. r08 is the first routed layout and GDS, of the r06 netlist; its figures are sign-off's on the extracted layout (hold is worst at SS there), and it has not been through the ECO.
@@ -33,4 +34,6 @@ r12 is ``make signoff`` from an empty build folder at ``baef4b1``, whose bench c
 
 r13 is ``make signoff`` from an empty build folder at ``802e2ad``, with the tree stage repairing every pin of the clock tree to the specification's new clock-tree limit. Its tree and global route stages repeat the trial that judged them (attempt D), and its own clock report failed at two inner tree pins at SS (61.4 ps), so it is not signed off.
 
-r14 is ``make signoff`` from an empty build folder at ``5852bd6``, whose tree stage holds the tree to targets set from r13's measured margins and splits slow main-tree drivers. Its stages up to global route repeat the trial that judged them (attempt G). Its first ECO fell back to the plain router over the whole die and was stopped before it finished. The ECO and every stage after it were then run again in its build folder at ``9a94dfd``, whose ECO routes in rounds, and its figures are the finish stage's on that final layout (DRC as the router's markers). Sign-off was not run on it.
+r14 is ``make signoff`` from an empty build folder at ``5852bd6``, whose tree stage holds the tree to targets set from r13's measured margins and splits slow main-tree drivers. Its stages up to global route repeat the trial that judged them (attempt G). Its first ECO fell back to the plain router over the whole die and was stopped before it finished. The ECO and every stage after it were then run again in its build folder at ``9a94dfd``, whose ECO routes in rounds, and its figures are the finish stage's on that final layout. Sign-off was not run on it. The router reported no marker, but sign-off found five on r15's final layout, which is r14's byte for byte, so its DRC count is r15's.
+
+r15 is ``make signoff`` from an empty build folder at ``9a94dfd``, whose ECO routes the touched nets in rounds, each in a process of its own. It repeats r14's databases byte for byte up to routing, and r14's rerun ECO and final layout. Its own clock report passed in both modes, and sign-off passed every check but routing, where it found five markers on two nets that the ECO routed (the DRC column). The floorplan check failed at 59.57% utilization, 0.03 points over its bound, so r15 is not signed off.
