@@ -164,7 +164,46 @@ port registers from the mean arrival (ps)                     26.6              
 
 Setup at SS rose from +0.8 ps on r13 to +5.9 ps. The global route stage now repairs setup once more after hold repair, and the mean register arrival at SS is 2.7 ps earlier (369.7 against 372.4 ps). We have not traced which of the two gave the margin. Hold at FF fell from +5.1 to +4.8 ps, on an SRAM write-data input behind four hold buffers. The port registers sit 31.1 ps from the mean arrival, within the 44.6 ps that sign-off allows.
 
-Not run
--------
+Hand-off
+--------
 
-``--release`` and the hand-off were run on r15's build after the verdict; their results are in the run table's notes below if they finished before this record was written. No release is made from r15.
+``make handoff`` (6.3 minutes), ``make handoff-check`` (5.6 minutes) and ``make handoff-check-demo`` (2.9 minutes) ran on r15's build at ``9a94dfd`` after the verdict. The check passed on pins and on the SDCs of both modes at SS and FF, and the demonstration failed on all five broken copies, the SDC without the clock-path limit among them, on its first run on a full hand-off:
+
+.. code-block:: text
+
+    FAIL: no clock-path transition limit on clk
+    FAIL: no clock-path transition limit on axil_clk
+    handoff-check sdc func SS build/flow/handoff_work/demo/sdc_no_clock_slew_limit: FAIL (2 problems)
+    handoff-check-demo: PASS, the check failed on all 5 broken inputs
+
+These files are not a release, since r15 is not signed off:
+
+=======================  ===========  ================================================================
+file                     bytes        SHA-256
+=======================  ===========  ================================================================
+``dvf.gds``              167,315,758  0ed7c05beb1b264312f1d7264e67bb6b9550809726f5e5408459e20e439c9f2d
+``dvf.lef``                   49,086  1589f3ac38926d17528716b1d66945013778444f555c0b1302840862d9c848aa
+``dvf_ss.lib``               212,986  0296c49cca1ea3a6727474e0d615c9df6e663268a532cafb691cbb8b31d6f13a
+``dvf_ff.lib``               212,530  4e2bc0b94365c0fcd34163db726359afe017afb85584eb12f53b8dfd163447a7
+``dvf.v``                 27,324,317  33322f8898db44bfded56e00944736d66bf5079abeaddd0243b144eac9922dfd
+``dvf_pg.v``              42,944,894  b6b9af8623f430aa707ccb0a63bb4652e2d9dc5ae9518add36146235b389dd18
+``dvf_ss.spef``          165,860,862  b7af4847bc9d3c622626b0b4e38ed6a102e63be210c51b21bbfb5e09b31678b4
+``dvf_ff.spef``          165,860,862  b7af4847bc9d3c622626b0b4e38ed6a102e63be210c51b21bbfb5e09b31678b4
+``dvf_func_ss.sdc``          136,465  7ae8c05550e99d55b5251d3f59350282930a31b21a778154a7d5f658e2838f51
+``dvf_func_ff.sdc``          132,483  19654331a9780a7b87d9262c121c8f7bc6cc918c2db85f33192e0440d3f47ef8
+``dvf_shift_ss.sdc``         137,075  56725a3f472421717be00380f5624bc4df1e7f5b78a530bef0b40e4053d58c67
+``dvf_shift_ff.sdc``         133,071  7e9d1a5eb013c417ae1166f5cd12ce9b6e4bfb474a58a245fff8db0d50db6ba0
+``dvf_scan_chains.tsv``    1,192,554  910eecf5d3a9df54335ae1d075bd7652635b1abb7588e38e6ca3180a907f0144
+``SHA256SUMS``                 1,021  62120cd9e1ae67e35eb484b63234de1e84fb4e830e167af239e4db23fce8c31a
+=======================  ===========  ================================================================
+
+``--release``
+-------------
+
+``signoff run signoff/dvf.toml -D build=build/flow --release`` ran once on r15's build, from r15's checkout, in 31 minutes:
+
+.. code-block:: text
+
+    SIGNOFF FAIL dvf (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It failed on the same five routing markers.

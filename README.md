@@ -12,21 +12,28 @@ Release 1.1 (commit `baef4b1`, run r12) is signed off against the targets it was
 
 r13 (commit `802e2ad`) is `make signoff SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder. Every tree pin met the limit at TT and FF, and every register pin at every corner, but two inner pins missed it at SS: 61.4 and 61.2 ps at the inputs of two BUFx24 that `clkbuf_4_9_0_clk_regs`, itself a BUFx24, drives over 25 x 39 um. The own clock report therefore failed. Sign-off's own verdict on r13 was `SIGNOFF PASS dvf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with setup +0.8 ps at SS and hold +5.1 ps at FF. Sign-off does not judge a clock-path transition limit, so its electrical check passed with the two pins at 61.4 ps.
 
-We then measured how much routing adds to each tree net's slew over r13's three stages: up to 11.9 ps inside the tree and 9.6 ps at the registers over the tree stage's estimates, and 5.7 and 4.6 ps over global routes. The tree stage now aims at 46 ps inside the tree and 50 ps at the registers, and splits a main-tree driver that is already a BUFx24, so that the tree keeps its balanced levels (`runs/r14_clock_tree_margin.rst`). r14 (commit `5852bd6`) is the clean run of that change. On its routed, extracted layout, before the ECO, the own clock report (run by hand on the route stage's database and SPEF) read at most 52.4 ps at SS, 47.0 ps at TT and 45.3 ps at FF in both modes, inner pins 50.5 ps at SS, with setup +4.5 ps at SS and hold +2.0 ps at FF. Its first ECO left one short in its own router and fell back to the plain router over the whole die, which had not finished when the run was stopped. The ECO now routes the touched nets in rounds, each in a fresh process without timing data, and hands the nets at any marker to the next round. Run again in r14's build folder at commit `9a94dfd`, it cleared the short in its second round, in 23 minutes at 9.6 GB, and the own clock report passed on the final layout in both modes with the same slews, with setup +5.9 ps at SS and hold +4.8 ps at FF (`runs/r14_clock_tree_margin.rst`). Sign-off was not run on that build. The design at this commit is **not signed off**, the miss stays in `signoff/pending` until a clean run passes, and release 1.2 is not made. Release 1.1 stays the release to use.
+We then measured how much routing adds to each tree net's slew over r13's three stages: up to 11.9 ps inside the tree and 9.6 ps at the registers over the tree stage's estimates, and 5.7 and 4.6 ps over global routes. The tree stage now aims at 46 ps inside the tree and 50 ps at the registers, and splits a main-tree driver that is already a BUFx24, so that the tree keeps its balanced levels (`runs/r14_clock_tree_margin.rst`). r14 (commit `5852bd6`) is the clean run of that change. On its routed, extracted layout, before the ECO, the own clock report (run by hand on the route stage's database and SPEF) read at most 52.4 ps at SS, 47.0 ps at TT and 45.3 ps at FF in both modes, inner pins 50.5 ps at SS, with setup +4.5 ps at SS and hold +2.0 ps at FF. Its first ECO left one short in its own router and fell back to the plain router over the whole die, which had not finished when the run was stopped. The ECO now routes the touched nets in rounds, each in a fresh process without timing data, and hands the nets at any marker to the next round (`runs/r14_clock_tree_margin.rst`).
+
+r15 (commit `9a94dfd`) is the clean run of that change. It repeats r14's databases up to routing byte for byte, and its ECO cleared the short in its second round, in 25 minutes at 9.6 GB. The own clock report passed on the final layout in both modes: 52.4 ps at SS, 47.0 ps at TT and 45.3 ps at FF, inner pins 50.5 ps at SS. Setup is +5.9 ps at SS and hold +4.8 ps at FF. Two checks failed, so the design at this commit is **not signed off** (`runs/r15_eco_rounds.rst`):
+
+- Sign-off gave `SIGNOFF FAIL dvf (not signed off): 27 passed; failed: routing`. Its routing check found five corner-spacing and end-of-line markers between two nets that the ECO routed and nets it held, which the router's own report had not shown.
+- The floorplan check read 59.57% utilization against 57.54 +- 2.0, 0.03 points over. The split tree and its hold repair added 23 um2 over r13, which had 0.04 points to spare.
+
+Both stand in `signoff/pending`. Release 1.2 is not made, and release 1.1 stays the release to use.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +1.4 ps (+165 at TT, +243 at FF), extracted, sign-off | r12, `baef4b1` |
 | hold, 8 ps uncertainty | met at every corner | +11.3 ps at SS, +10.4 at TT, +5.2 at FF | r12, `baef4b1` |
 | clock-pin slew | at most 60 ps at TT | 55.7 ps | r12, `baef4b1` |
-| clock-tree slew, every pin | at most 60 ps at every corner and mode | **missed**: 61.4 ps at SS at two inner pins; 57.4 ps at TT and FF; register pins 56.6 ps at SS (r12: 87.3 ps inner, 59.1 ps at the registers). r14's routed layout before its ECO: 52.4 / 47.0 / 45.3 ps at SS / TT / FF (inner 50.5 ps at SS), in both modes | r13, `802e2ad`; r14, `5852bd6` |
+| clock-tree slew, every pin | at most 60 ps at every corner and mode | r13 **missed** it: 61.4 ps at SS at two inner pins (r12: 87.3 ps inner, 59.1 ps at the registers). r15 meets it: 52.4 / 47.0 / 45.3 ps at SS / TT / FF, inner pins 50.5 ps at SS, in both modes, not signed off (routing, utilization) | r13, `802e2ad`; r15, `9a94dfd` |
 | port registers from the mean clock arrival | 44.6 ps | 26.6 ps (sign-off, 190 registers), 13.4 ps (own check, scan ports aside) | r12, `baef4b1` |
 | `axil_clk` against `clk`, mean arrival at SS | -- | 0.5 ps late (r08: 32.3 ps late) | r12, `baef4b1` |
 | event interval | one event every 504 cycles | 504 | sign-off bench, r12 |
 | trigger latency | fixed, at most 1,000 cycles | 960 for every word: 223 words on the RTL, 892 on each netlist (four starts), 280 after 496-pair events | bench and gatesim, r11, `runs/latency.rst` |
 | lane latency | fixed, at most 40 cycles | 38 for every pair: 54,350 on the RTL, 217,400 on each netlist | bench and gatesim, r11, `runs/latency.rst` |
 | cells | about 50,000, ceiling 100,000 planned | 108,841 after synthesis (`LANES` = 1), 115,282 placed | r12, `baef4b1` |
-| utilization | 54% at RTL freeze | 59.47% routed, with the register clones (+3.54 points) | r12, `baef4b1` |
+| utilization | 54% at RTL freeze | 59.47% routed, with the register clones (+3.54 points). r15: **59.57%**, 0.03 points over the floorplan check's 57.54 +- 2 | r12, `baef4b1`; r15, `9a94dfd` |
 | die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r12 |
 | SLVT share | at most 25% of cells | 1.2% routed | r12, `baef4b1` |
 | flop fanout | at most 32 sinks, routed | 27, counted through buffers, at `u_lane/side_s21` (r08 before the clones: 295) | r12; r11 in `runs/cloned_registers.rst` |
@@ -76,11 +83,11 @@ The SRAM access checks themselves are part of the bench: the overwrite models in
 
 ## Hand-off
 
-`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on five broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r12 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes and digests is in the integration notes. The check's reading of the clock-path limit was tried on hand-made SDCs only, and the fifth broken copy (an SDC without the limit) has not been run yet.
+`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on five broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r12 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes and digests is in the integration notes. The check's reading of the clock-path limit was tried on hand-made SDCs only. On r15's build, which is not signed off, the check passed and its demonstration failed on all five broken copies, the fifth (an SDC without the limit) among them, its first run on a full hand-off (`runs/r15_eco_rounds.rst`).
 
 ## Release
 
-Release 1.2 is not made: r13 missed the clock-tree slew limit at SS, and r14, the clean run of the fix, stopped in its ECO (see Status).
+Release 1.2 is not made: r13 missed the clock-tree slew limit at SS, r14 stopped in its ECO, and r15 met the limit but failed sign-off's routing check and the floorplan check (see Status).
 
 Release 1.1 is commit `baef4b1`, the signed-off release. It builds from its own commit in a fresh clone with an empty build folder, with the tools below:
 
