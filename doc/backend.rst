@@ -90,13 +90,45 @@ step                 script                      does
 edit                 ``eco.tcl``                 reads the route SPEF, makes the edits above, writes ``eco_edit.odb`` and the touched nets
 route rounds         ``eco_route_round.tcl``     routes the listed nets with every other net held, writes ``eco_round_N.odb``
 round checks         ``eco_drc_check.tcl``       runs the router's design rule check on each round's database around its nets
-plain route          ``eco_plain_route.tcl``     only when round 3 leaves markers, under a limit of 150 minutes, then checked over the whole die
+plain route          ``eco_plain_route.tcl``     only when the last round leaves markers, under a time limit, then checked over the whole die
 timing               ``eco_timing.tcl``          checks antennas and routing, writes ``eco.odb``, extracts and reports timing
 ===================  ==========================  ============================================================
 
+Each round is checked before the next one starts, and the rounds stop at the first one that the router and the check both leave without a marker. Besides ``BUILD``, ``SDC`` and ``THREADS``, which ``flow/backend.mk`` passes on, ``flow/eco.sh`` reads two variables from the environment:
+
+===========================  =======  =======================================================
+variable                     default  meaning
+===========================  =======  =======================================================
+``ECO_ROUTE_ROUNDS``         3        touched-net rounds before the plain router takes over
+``ECO_PLAIN_ROUTE_MINUTES``  150      time limit of the plain route, in minutes
+===========================  =======  =======================================================
+
 Only the edit and timing steps hold the timing graph and parasitics. The touched-net router allows one call in a process, because pin access leaves the router holding the block as it read it, so each round is a fresh process. A round that leaves markers writes its database anyway, and the next round routes only the nets at the markers: every net that a marker names or that has a wire within 0.1 um of one (the report can name a held net for the shape of another), and any net that does not reach its pins. The round's other nets keep their new wires and are held. The rounds first routed the whole list again each time, and on a6's trial route that gave new markers against held wires elsewhere in every round (``runs/r15_tree_trials.rst``). A round fails the stage outright if a held net's wiring or pin access changed, because another round would not mend that. The plain router is the last resort: it takes the listed nets' wires off and routes the block as a whole, moving other wires as it needs. It runs without timing data and is stopped at its time limit.
 
-The router's own report does not cover every rule against held wires. On r15 sign-off's routing check found five corner-spacing and end-of-line markers between routed and held nets after a round whose report was clean. So every round's database is checked again in a process of its own with ``drt::check_drc``, with all wires in place and none held. The check covers windows around the round's nets: each wire box is widened by 1 um, far beyond the widest spacing rule on M1 to M7, and each run of 10 um squares that the boxes touch is one window. A marker that the check finds counts like one from the router, so its nets and the held nets beside it go to the next round. The check works in tiles of seven global-routing cells, and a wire cut at a tile's edge can read as a spacing or width error of its own net there. A marker within 0.1 um of such an edge is set aside only when a second check, on a 4 um window centred on it with the cells resized so that it lies in the middle of a tile, does not find it. Both results are printed. After a plain route the check covers the whole die in eight upright strips, one process each, since a single process over four strips grew to 38 GB and was stopped by the kernel. One strip of r15's final layout took 4.1 minutes at 15.9 GB. The stage prints the path it took and the markers after each round and each check, writes ``eco.odb`` only from a database that the router and the check both leave without a marker, and otherwise fails and lists the markers.
+The router's own report does not cover every rule against held wires. On r15 sign-off's routing check found five markers between routed and held nets after a round whose report was clean, one corner spacing on M2 and four end-of-line rules on M4. So every round's database is checked again in a process of its own with ``drt::check_drc``, with all wires in place and none held. The check covers windows around the round's nets: each wire box is widened by 1 um, far beyond the widest spacing rule on M1 to M7, and each run of 10 um squares that the boxes touch is one window. A marker that the check finds counts like one from the router, so its nets and the held nets beside it go to the next round. The check works in tiles of seven global-routing cells, and a wire cut at a tile's edge can read as a spacing or width error of its own net there. A marker within 0.1 um of such an edge is set aside only when a second check, on a 4 um window centred on it with the cells resized so that it lies in the middle of a tile, does not find it. Both results are printed. After a plain route the check covers the whole die in eight upright strips, one process each, since a single process over four strips grew to 38 GB and was stopped by the kernel. One strip of r15's final layout took 4.1 minutes at 15.9 GB. The stage prints the path it took and the markers after each round and each check, writes ``eco.odb`` only from a database that the router and the check both leave without a marker, and otherwise fails and lists the markers.
+
+``flow/eco.sh`` gives the check its inputs in these variables, besides ``BUILD``:
+
+=============  ===============================================================
+variable       content
+=============  ===============================================================
+``ECO_IN``     database to check
+``ECO_NETS``   nets that the round routed
+``ECO_BASE``   nets that the router's markers already hand to the next round (``/dev/null`` when there are none), to which the check adds the nets at its markers
+``ECO_NEXT``   net list for the next round, written when a marker counts
+``ECO_ROUND``  round name, used in the messages and for the work folder ``eco_check_ROUND``
+``ECO_STRIP``  ``I/N`` checks strip I (from 0) of N upright strips instead of windows, after a plain route only
+=============  ===============================================================
+
+The stage goes on after exit 0 or 3 from the check and fails on any other code:
+
+====  ========================================================================
+exit  meaning
+====  ========================================================================
+0     no marker counts
+3     markers count, and the next round's net list is written to ``ECO_NEXT``
+1     any other error
+====  ========================================================================
 
 r14's first ECO ran the plain router inside the edit process after its touched-net route left one short, and grew to 46 GB without finishing. On the same routed database, the rounds cleared that short in the second round, in 23 minutes at 9.6 GB (``runs/r14_clock_tree_margin.rst``, ``runs/r15_eco_rounds.rst``).
 

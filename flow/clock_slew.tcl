@@ -1,23 +1,11 @@
-# CLOCK-NETWORK SLEW
-# The SDCs hold every pin of the clock network to 60 ps of slew at every
-# corner, the inputs of buffers and clock gates as well as the register and
-# SRAM clock pins. The tree stage and the ECO repair the slow corner, where
-# the same pins read about 10% more than at typical.
-#
-# Sourced by flow/cts.tcl, flow/groute.tcl and flow/eco.tcl after the design
-# and its parasitics are loaded.
-
-# One size step up for each clock driver that the tree or synthesis uses. The
-# step keeps the cell's threshold flavour.
+# UPSIZE STEPS
 set ::clock_upsize {
   BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8
   BUFx8 BUFx10 BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24
   ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
 }
 
-# Every input pin of the clock network: the walk starts at each clock's source
-# port and goes on through every cell whose output carries the clock, so the
-# pins of buffers, clock gates, registers and SRAMs all count.
+# CLOCK-NETWORK PINS
 proc clock_network_loads {} {
   set block [ord::get_db_block]
   set queue {}
@@ -49,8 +37,7 @@ proc clock_network_loads {} {
   return $loads
 }
 
-# The clock pins of registers, clock gates' latches aside, and SRAMs: the
-# loads whose cell passes no clock on. Sign-off judges these.
+# CLOCK SINKS
 proc clock_sinks {loads} {
   set sinks {}
   dict for {name pin} $loads {
@@ -63,10 +50,7 @@ proc clock_sinks {loads} {
   return $sinks
 }
 
-# The input pins of the clock network over the limit, grouped by the cell
-# that drives their net. Buffer and clock-gate inputs count as well as sinks.
-# A limit of two numbers holds the sinks to the first and the inner pins to
-# the second.
+# SLOW PINS BY DRIVER
 proc clock_slew_misses {limit} {
   lassign $limit sink_limit inner_limit
   if {$inner_limit eq ""} { set inner_limit $sink_limit }
@@ -88,10 +72,10 @@ proc clock_slew_drivers {limit} {
   return [dict keys [clock_slew_misses $limit]]
 }
 
-# Upsizes the driver of each net with a pin over the limit, one step a round,
-# and returns the number of cells resized. Estimating the parasitics between
-# rounds left the timer reading the slews of before the edits for the rest of
-# the session (r09), so that is only done where asked for.
+# DRIVER UPSIZING
+# Parasitics are estimated between rounds only when asked for, because on r09
+# estimating them there left the timer reading the slews from before the edits
+# for the rest of the process.
 proc upsize_clock_drivers {limit rounds {parasitics none}} {
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -117,6 +101,7 @@ proc upsize_clock_drivers {limit rounds {parasitics none}} {
   return $total
 }
 
+# SLEW REPORTS
 proc worst_slew {pins scene} {
   set worst 0.0
   set worst_name ""
@@ -134,8 +119,6 @@ proc worst_slew {pins scene} {
   return [list $worst $worst_name]
 }
 
-# Prints the worst slew at the sinks and over the whole clock network at each
-# loaded corner.
 proc report_clock_network_slew {label} {
   set loads [clock_network_loads]
   set sinks [clock_sinks $loads]
@@ -147,19 +130,12 @@ proc report_clock_network_slew {label} {
   }
 }
 
-# Pins that upsizing leaves slow are grouped in squares of 15 um, and each
-# group gets a BUFx12 of its own, in up to three rounds. A group within 25 um
-# of its driver gets the buffer at its centre. A farther group is slow because
-# of the wire to it, so its buffer stands halfway along that wire. On global
-# routes every round is routed incrementally. Returns the number of buffers
-# added.
-#
-# A repeater of this repair is never given another in front of it or behind
-# it. Each level delays its registers by about 25 ps at SS, and on r15 a
-# second repeater in front of two single-register repeaters set the register
-# arrival spread at 92.3 ps. A repeater whose input is slow moves halfway
-# towards its driver instead, and one whose loads are slow moves halfway
-# towards them. Upsizing then takes up the longer wire on the other side.
+# REPEATERS
+# A repeater is never given another in front of it or behind it, because each
+# level delays its registers by about 25 ps at SS (on r15 a second repeater in
+# front of two single-register repeaters set the register arrival spread at
+# 92.3 ps). A slow repeater moves halfway towards its slow side instead, and
+# upsizing takes up the longer wire on the other side.
 proc buffer_slow_clock_pins {limit {parasitics placement}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -185,6 +161,7 @@ proc buffer_slow_clock_pins {limit {parasitics placement}} {
       }
     }
 
+    # PIN GROUPS
     dict for {driver pins} $misses {
       set net [get_nets -of_objects [lindex $pins 0]]
       set driver_pin [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]]
@@ -220,6 +197,9 @@ proc buffer_slow_clock_pins {limit {parasitics placement}} {
         continue
       }
 
+      # NEW REPEATERS
+      # A group more than 25 um from its driver is slow because of the wire to
+      # it, so its buffer is placed halfway along that wire.
       dict for {square members} $groups {
         set count [llength $members]
         set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / $count}]
@@ -247,8 +227,7 @@ proc buffer_slow_clock_pins {limit {parasitics placement}} {
   return $added
 }
 
-# Lists every pin of the clock network over the limit at SS, worst first, with
-# the cell or port that drives it.
+# SLOW PIN LIST
 proc report_clock_slew_misses {label limit} {
   lassign $limit sink_limit inner_limit
   if {$inner_limit eq ""} { set inner_limit $sink_limit }
@@ -270,14 +249,9 @@ proc report_clock_slew_misses {label limit} {
   }
 }
 
-# A net whose driver is already the largest buffer is split. A copy of the
-# driver on the same input net takes the half of its loads that lies farther
-# from it, so each net carries half the pins and the level count stays as the
-# tree builder balanced it. With inner_only set, only nets that drive buffers
-# and clock gates are split; leaf nets keep their repeaters. The copy starts on
-# the driver's site, to be legalized beside it. A copy is never split again.
-# Returns the number of copies, and with pairs_var names a dict of each copy's
-# driver.
+# DRIVER SPLITS
+# A driver that is already the largest buffer is split rather than given a
+# repeater, so that the level count stays as the tree builder balanced it.
 proc split_clock_drivers {limit prefix {inner_only 0} {pairs_var ""}} {
   if {$pairs_var ne ""} {
     upvar 1 $pairs_var pairs
@@ -330,12 +304,12 @@ proc split_clock_drivers {limit prefix {inner_only 0} {pairs_var ""}} {
   return $copies
 }
 
-# A split stays only where both nets now meet their targets. A copy on the
-# driver's site does nothing for a pin that is slow because of its wire, and
-# on r15 14 of the 15 copies still needed a repeater in front of a load. Such
-# a copy is merged back, so its loads get the repeater without the extra BUFx24
-# on the parent net. Needs parasitics estimated after the split. Returns the
-# number of copies merged.
+# FAILED SPLITS
+# A copy is merged back unless both nets meet their targets, so that its loads
+# get a repeater without an extra BUFx24 on the parent net. A copy on its
+# driver's site does nothing for a pin that is slow because of its wire (on
+# r15, 14 of the 15 copies still needed a repeater in front of a load).
+# Parasitics must be estimated after the split.
 proc merge_failed_splits {limit pairs} {
   set block [ord::get_db_block]
   set slow {}
@@ -367,8 +341,7 @@ proc merge_failed_splits {limit pairs} {
   return $merged
 }
 
-# The buffers under a clock gate or port, each with its number of buffer
-# stages below it, as a dict by name.
+# BUFFER DEPTHS
 proc clock_buffer_depths {net} {
   set depths {}
   set queue [list [list $net 1]]
@@ -388,6 +361,7 @@ proc clock_buffer_depths {net} {
   return $depths
 }
 
+# TREE NAMES
 # The tree builder names its buffers after the clock net that it balanced
 # them on, which follows the level and index (clkbuf_2_0__f_ or delaybuf_3_).
 proc clock_tree_name {name} {
@@ -396,18 +370,11 @@ proc clock_tree_name {name} {
   return $tree
 }
 
-# A slow pin far from its driver moves to a buffer of the same tree and depth
-# under the same clock gate or port that lies at most half as far from it,
-# where there is one. It keeps its number of stages, where a repeater would
-# add one. On r15 the u_sorter/handoff_clk branch drivers reached leaf buffers
-# up to 96 um away that stood beside the branch's other drivers. Buffers of
-# another tree at the same depth are not taken, since the tree builder
-# balanced each tree on its own and added delay buffers between them.
-# Repeaters, split copies and SRAM buffers take no moved pins. Each buffer
-# takes at most one, because a handoff_clk branch driver that took two read
-# 54.1 ps at a leaf input on global routes, over that stage's 54 ps listing.
-# With inner_only set, only buffer and clock-gate inputs move. Returns the
-# number of pins moved.
+# PIN MOVES
+# A far slow pin moves to a nearer buffer at the same depth, which keeps its
+# number of stages where a repeater would add one. On r15 the
+# u_sorter/handoff_clk branch drivers reached leaf buffers up to 96 um away
+# that stood beside the branch's other drivers.
 proc move_slow_clock_pins {limit {inner_only 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -441,6 +408,7 @@ proc move_slow_clock_pins {limit {inner_only 0}} {
     set depth [dict get $depths [$driver getName]]
     lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
 
+    # NEARER BUFFERS
     foreach pin $pins {
       set sink [dict exists $sinks [get_full_name $pin]]
       if {$inner_only && $sink} continue
@@ -450,6 +418,11 @@ proc move_slow_clock_pins {limit {inner_only 0}} {
       if {$distance <= 25.0 * $dbu} continue
       set best ""
       set best_distance 0
+      # Buffers of another tree are not taken, since the tree builder balanced
+      # each tree on its own and added delay buffers between them. A buffer
+      # takes at most one moved pin, because a handoff_clk branch driver that
+      # took two read 54.1 ps at a leaf input on global routes, over the global
+      # route stage's 54 ps listing.
       dict for {other other_depth} $depths {
         if {$other_depth != $depth || $other eq [$driver getName] || [dict exists $slow $other]} continue
         if {[clock_tree_name $other] ne [clock_tree_name [$driver getName]]} continue

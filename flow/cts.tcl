@@ -14,9 +14,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own that runs
-# ahead of the registers. Their clock pins are taken off here and hung on the
-# register tree once it is built.
+# The SRAM clock pins are taken off before the tree is built and hung on the
+# register tree afterwards, because the tree builder would give the SRAMs a
+# macro tree that runs ahead of the registers.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -31,9 +31,6 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $sram_clock_pins] SRAM clock pins"
 
 # CLOCK TREE
-# Both clocks enter at the middle of the south edge and reach registers and
-# SRAMs across the whole die, so the trunk uses strong buffers: BUFx12 through
-# the tree and BUFx24 at the root.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
@@ -41,9 +38,6 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets its own buffer beside the leaf buffer of its clock that is
-# nearest to its pin, fed from the same net, so its clock arrives with the
-# registers'. The buffer stands at the leaf and drives the wire to the pin.
 proc leaf_buffers {block root_net_name} {
   set leaves {}
   set nets [list [$block findNet $root_net_name]]
@@ -73,6 +67,7 @@ proc leaf_buffers {block root_net_name} {
   return $leaves
 }
 
+# SRAM BUFFERS
 set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach entry $sram_clock_pins {
   lassign $entry iterm root_name
@@ -104,10 +99,9 @@ foreach entry $sram_clock_pins {
 }
 
 # CLOCK PORT BUFFER
-# The clk port drove the wire to the tree's first buffer, 74 um away, and that
-# buffer's input read 68.8 ps at SS on global routes behind the SDC's input
-# driver. A buffer at the port takes over that wire, so the port's own net
-# stays a few microns long.
+# A buffer at the clk port takes over the 74 um wire to the tree's first
+# buffer, whose input read 68.8 ps at SS on global routes behind the SDC's
+# input driver.
 proc port_location {block name} {
   set dbu [$block getDbUnitsPerMicron]
   set pin [[$block findBTerm $name] getBBox]
@@ -119,10 +113,12 @@ proc port_location {block name} {
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets clk] -location [port_location $block clk] \
   -buffer_name clkbuf_port_clk -net_name clknet_port_clk
 
+# SUPPLY PINS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# LEGALIZATION
 # Every legalization keeps one free site on each side of a cell, as in the
 # placement stage, so that neighbouring pins stay out of each other's M2
 # end-of-line keep-out.
@@ -131,28 +127,24 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK-NETWORK SLEW
-# The tree builder gives each clock gate a shallow tree, and a gated group's
-# registers can lie far apart, so a branch buffer drives long wires (r12: an
-# anchor FIFO entry's branch, 95 um tall, read 87.3 ps at SS at a buffer
-# input). Every pin of the tree is held here to the SDC's 60 ps less what
-# routing added on r13 at SS over these placement estimates: up to 11.9 ps at
-# the inputs of buffers and gates and 9.6 ps at the registers. The targets are
-# 46 ps inside the tree and 50 ps at the registers. The driver of each net with
-# a slow pin is upsized first. A far slow pin then moves to a nearer buffer of
-# the same depth, and a main-tree driver that is already the largest buffer is
-# split once. Both keep the tree's levels, and a split stays only where both
-# halves meet their targets. Long wires left slow get repeaters.
+# Pins inside the tree are repaired as well as the registers, because a gated
+# group's registers can lie far apart (on r12 an anchor FIFO entry's branch,
+# 95 um tall, read 87.3 ps at SS at a buffer input). The targets are the SDC's
+# 60 ps less what routing added on r13 at SS over placement estimates, which
+# was up to 9.6 ps at the registers and 11.9 ps inside the tree.
 source [file dirname [info script]]/clock_slew.tcl
 set cts_slew_limit {50.0 46.0}
 report_clock_network_slew "after the tree"
 set slew_resized [upsize_clock_drivers $cts_slew_limit 6]
 estimate_parasitics -placement
 
+# PIN MOVES
 set slew_moved [move_slow_clock_pins $cts_slew_limit]
 estimate_parasitics -placement
 incr slew_resized [upsize_clock_drivers $cts_slew_limit 3]
 estimate_parasitics -placement
 
+# DRIVER SPLITS
 set slew_split [split_clock_drivers $cts_slew_limit clkbuf_split 1 splits]
 estimate_parasitics -placement
 incr slew_split -[merge_failed_splits $cts_slew_limit $splits]
@@ -160,6 +152,7 @@ estimate_parasitics -placement
 incr slew_resized [upsize_clock_drivers $cts_slew_limit 3]
 estimate_parasitics -placement
 
+# REPEATERS
 set slew_buffers [buffer_slow_clock_pins $cts_slew_limit]
 incr slew_resized [upsize_clock_drivers $cts_slew_limit 3]
 estimate_parasitics -placement
@@ -168,11 +161,9 @@ set slew_left [dict size [clock_slew_misses $cts_slew_limit]]
 puts "Clock slew: $slew_resized drivers upsized, $slew_moved pins moved, $slew_split split, $slew_buffers buffers added, $slew_left nets still over the targets at SS"
 
 # CLOCK BALANCE
-# axil_clk is clk divided by two ahead of the block, and the two are timed
-# together. Each gets a tree of its own, and the small axil_clk tree comes out
-# far earlier, so its root takes buffers until its mean arrival at the slow
-# corner is within half a buffer (about 12 ps) of clk's. mean_clock_arrival
-# is defined by the port-budget procedures that the SDC sources.
+# The axil_clk root takes buffers until its mean arrival at SS is within half
+# a buffer (about 12 ps) of clk's, because the two clocks are timed together
+# and the small axil_clk tree comes out far earlier.
 set ::clock_tree_built 1
 set balance_location [port_location $block axil_clk]
 set balance_buffers 0
@@ -184,12 +175,13 @@ while {[mean_clock_arrival clk ss] - [mean_clock_arrival axil_clk ss] > 12.5} {
   incr balance_buffers
 }
 
-# The first balance buffer drives the wire from the pin to the axil_clk tree,
-# about 90 um. That pin read 59.3 ps at SS after timing repair behind a
-# BUFx12, and 60.7 ps on global routes behind a BUFx24, so the chain is
-# repaired like the tree, and the wire gets a repeater.
-# Inserting a buffer straight after upsizing, with no estimate between,
-# stops the timer with EST-0104.
+# BALANCE CHAIN SLEW
+# The balance chain is repaired like the tree, and its first buffer's wire to
+# the axil_clk tree (about 90 um) gets a repeater. The pin at the far end read
+# 59.3 ps at SS after timing repair behind a BUFx12, and 60.7 ps on global
+# routes behind a BUFx24.
+# The estimate between upsizing and buffering is needed, because inserting a
+# buffer straight after upsizing stops the timer with EST-0104.
 incr slew_resized [upsize_clock_drivers $cts_slew_limit 3]
 estimate_parasitics -placement
 incr slew_buffers [buffer_slow_clock_pins $cts_slew_limit]
@@ -201,7 +193,6 @@ foreach scene {ss ff} {
 }
 
 # POST-TREE TIMING
-# Port budgets now count from the mean arrival at the registers.
 source $sdc_file
 
 puts "Before repair:"
@@ -209,6 +200,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+# TIMING REPAIR
 # Hold is repaired with 10 ps over the SDC's 8 ps uncertainty, because the
 # extracted layout reads fast-corner hold up to 20 ps worse than this estimate.
 repair_timing -setup -setup_margin 0
@@ -217,9 +209,10 @@ repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 
-# Timing repair sizes registers and legalization moves them, which took the
-# worst clock pin from 49.9 to 62.2 ps at SS here. The global route stage
-# repairs them again on wire parasitics.
+# CLOCK SLEW AFTER REPAIR
+# Register sizing and legalization took the worst clock pin from 49.9 to
+# 62.2 ps at SS here. The slew is only reported, and the global route stage
+# repairs it on wire parasitics.
 estimate_parasitics -placement
 report_clock_network_slew "after timing repair"
 report_clock_slew_misses "after timing repair" $cts_slew_limit

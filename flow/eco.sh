@@ -1,29 +1,11 @@
 #!/bin/sh
-# ECO stage. The edits run in one openroad process with the timing graph and
-# the route stage's parasitics (flow/eco.tcl). The touched nets are then
-# routed in rounds, each in a fresh openroad process without timing data
-# (flow/eco_route_round.tcl). After every round the router's design rule
-# check reads the round's database in a process of its own
-# (flow/eco_drc_check.tcl), since the router's report misses some markers
-# against held wires. A marker from either hands its nets, and only those, to
-# the next round.
-# After the last round the plain router, in a process of its own and under a
-# time limit, is the last resort (flow/eco_plain_route.tcl), and its result
-# is checked over the whole die in eight strips. Only a database that the
-# router and the check both leave without a marker reaches
-# flow/eco_timing.tcl, which writes eco.odb; otherwise the stage fails and
-# lists the markers.
-#   BUILD, SDC, THREADS      as for the other stages
-#   ECO_ROUTE_ROUNDS         touched-net rounds (3)
-#   ECO_PLAIN_ROUTE_MINUTES  time limit of the plain route (150)
 set -u
 : "${BUILD:?}" "${SDC:?}" "${THREADS:?}"
 rounds=${ECO_ROUTE_ROUNDS:-3}
 plain_minutes=${ECO_PLAIN_ROUTE_MINUTES:-150}
 export BUILD SDC
 
-# run LOG SCRIPT: one openroad process, its log in $BUILD/LOG.log; prints the
-# elapsed time and peak memory and returns the process's exit code.
+# OPENROAD PROCESSES
 run() {
   log=$1
   script=$2
@@ -39,14 +21,17 @@ fail() {
   exit 1
 }
 
+# OLD OUTPUTS
 rm -f "$BUILD"/eco.odb "$BUILD"/eco_edit.odb "$BUILD"/eco_nets*.txt "$BUILD"/eco_round_*.odb "$BUILD"/eco_plain.odb
 rm -rf "$BUILD"/eco_check_*
 limit=
 
+# EDIT
 run eco flow/eco.tcl || { tail -n 20 "$BUILD/eco.log"; fail "the edit step stopped"; }
 grep -E '^(Routed design|No violations|Rerouting|Patched)' "$BUILD/eco.log"
 [ -f "$BUILD/eco_edit.odb" ] && [ -f "$BUILD/eco_nets.txt" ] || fail "the edit step wrote no database or net list"
 
+# TOUCHED-NET ROUNDS
 routed=$BUILD/eco_edit.odb
 nets=$BUILD/eco_nets.txt
 if [ ! -s "$nets" ]; then
@@ -79,6 +64,8 @@ else
     nets=$next
     round=$((round + 1))
   done
+
+  # PLAIN ROUTE
   if [ "$clean" -eq 0 ]; then
     echo "ECO route: markers left after $rounds rounds, the plain router takes over with a limit of $plain_minutes minutes"
     limit=${plain_minutes}m
@@ -87,8 +74,8 @@ else
     limit=
     grep -E '^ECO plain' "$BUILD/eco_plain.log"
     # The plain router may move any wire, so its result is checked over the
-    # whole die, one strip a process: a process that checked the whole die in
-    # four strips grew to 38 GB and was stopped by the kernel.
+    # whole die, with one process for each strip. A single process over four
+    # strips grew to 38 GB and was stopped by the kernel.
     check=1
     if [ "$status" -eq 0 ] && [ -f "$BUILD/eco_plain.odb" ]; then
       check=0
@@ -120,6 +107,7 @@ else
   fi
 fi
 
+# TIMING
 ECO_ROUTED=$routed run eco_timing flow/eco_timing.tcl || { tail -n 20 "$BUILD/eco_timing.log"; fail "the timing step stopped"; }
 grep -E '^Setup after the ECO' "$BUILD/eco_timing.log"
 [ -f "$BUILD/eco.odb" ] || fail "the timing step wrote no eco.odb"

@@ -1,17 +1,3 @@
-# Design rule check of one ECO route round, in an openroad process of its own.
-# The router's own report leaves out some rules between the nets it routes
-# and the wires it holds (r15: a corner spacing on M2 and an end-of-line
-# keep-out on M4, both found by sign-off), so the round's database is checked
-# again with every wire in it, held or not.
-#   ECO_IN       database the round wrote
-#   ECO_NETS     nets the round routed
-#   ECO_BASE     nets that the router's markers hand to the next round
-#   ECO_NEXT     net list for a further round, written when a marker counts
-#   ECO_ROUND    round name, for the work folder and the messages
-#   ECO_STRIP    I/N to check the I-th of N upright strips of the die rather
-#                than windows around ECO_NETS
-# Exit 0: no marker counts. Exit 3: markers count, ECO_NEXT written. Exit 1:
-# any other error.
 set build $::env(BUILD)
 set round $::env(ECO_ROUND)
 source [file dirname [info script]]/eco_route.tcl
@@ -26,9 +12,8 @@ file mkdir $work
 set start [clock milliseconds]
 
 # WINDOWS
-# Every wire box of a routed net is widened by 1 um, far beyond the widest
-# spacing rule on M1 to M7, and marks the 10 um squares that it touches. Each
-# row of marked squares is checked as one window per run of neighbours.
+# Wire boxes are widened by 1 um, which is far beyond the widest spacing rule
+# on M1 to M7.
 set nets [read_names $::env(ECO_NETS)]
 set margin [expr {1 * $dbu}]
 set square [expr {10 * $dbu}]
@@ -87,8 +72,7 @@ foreach window $windows {
 }
 puts [format "ECO check %s: %d windows, %.0f um2, around %d nets" $round [llength $windows] $area [llength $nets]]
 
-# Markers from a report of check_drc, each as {type layer x0 y0 x1 y1 sources}
-# in microns.
+# REPORT READER
 proc read_markers {file} {
   set markers {}
   if {![file exists $file]} { return $markers }
@@ -114,10 +98,10 @@ proc read_markers {file} {
 }
 
 # CHECK
-# The check runs on the database's own global-routing cells, in tiles of
-# seven cells from the die's origin. On r15 every marker that the check found
-# only at such an edge lay on one of these lines, and cells of 3 um put the
-# edges where this could not predict them.
+# The check keeps the database's global-routing cells and works in tiles of
+# seven cells from the die's origin. On r15 every marker found only at a tile
+# edge lay on one of these lines, while cells of 3 um put the edges where the
+# edge test below could not predict them.
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} { error "ECO check: the database has no global-routing grid" }
 proc set_cells {step} {
@@ -165,8 +149,7 @@ proc near_edge {low high edges} {
   return ""
 }
 
-# A cell size, in database units, that puts the point nearest the middle of
-# its tile along both axes.
+# CENTRING CELL SIZE
 proc centring_step {x y} {
   set die [[ord::get_db_block] getDieArea]
   set best 0
@@ -210,6 +193,7 @@ dict for {key sources} $found {
   if {!$placed} { lappend groups [list $centre_x $centre_y [list [list $key $edge]]] }
 }
 
+# CENTRED CHECKS
 set set_aside 0
 set recheck 0
 foreach group $groups {
@@ -251,8 +235,8 @@ puts [format "ECO check %s: %d markers found, %d at tile edges set aside after %
 if {![dict size $counted]} { exit 0 }
 
 # NEXT ROUND
-# Counted markers are written in the router's report format, and the next
-# round routes every net that they name and every net with a wire at them.
+# Counted markers are written in the router's report format, so that their
+# nets are found as for the router's markers.
 set report $work/eco_check.rpt
 set channel [open $report w]
 dict for {key sources} $counted {
