@@ -104,13 +104,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair_design.rpt
 
+# Setup is repaired with 16 ps over the SDC, the largest loss of slack from
+# these estimates to extraction at any endpoint of r15t (15.25 ps, in the
+# enumerator), so that the routed layout needs no ECO.
+estimate_parasitics -global_routing
+set setup_margin 16
+repair_timing -setup -setup_margin $setup_margin
+
 # Hold is repaired with 10 ps over the SDC's 8 ps uncertainty, for the
 # difference between these wire estimates and extraction. With this margin
 # sign-off found hold misses on r08 only at two scan inputs, both from a
 # reference register chosen without parasitics, which the SDC read above
 # removes.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
@@ -120,8 +125,8 @@ global_route -end_incremental -congestion_report_file $build/route_congestion_re
 # second hold buffer at s_axis_trk_tvalid, and the ICG enable behind it fell
 # to -26.8 ps. Setup is repaired once more, keeping the hold buffers.
 estimate_parasitics -global_routing
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/route_congestion_repair_setup.rpt
