@@ -131,3 +131,20 @@ $(BACKEND_DIR)/dvf_ff.lib: $(BACKEND_DIR)/views.inputs
 
 .PHONY: views
 views: $(BACKEND_DIR)/dvf_ss.lib $(BACKEND_DIR)/dvf_ff.lib $(BACKEND_DIR)/dvf.lef
+
+# SETUP SLACK FROM GLOBAL ROUTE TO ROUTING
+# Every endpoint near critical at SS, on the global route stage's estimates
+# and on the route stage's extraction. The largest loss between the two sets
+# the global route stage's setup margin.
+backend_slack = BUILD=$(BACKEND_DIR) SDC=$(BACKEND_SDC) openroad -no_init -threads $(BACKEND_THREADS) \
+  -exit flow/endpoint_slack.tcl
+
+.PHONY: slack-loss
+slack-loss: $(BACKEND_DIR)/groute.odb $(BACKEND_DIR)/route.odb $(BACKEND_DIR)/route.spef
+	@mkdir -p $(BACKEND_DIR)/checks
+	DB=$(BACKEND_DIR)/groute.odb OUT=$(BACKEND_DIR)/checks/slack_groute.tsv $(backend_slack) \
+	  >$(BACKEND_DIR)/checks/slack_groute.log 2>&1 || { tail -n 20 $(BACKEND_DIR)/checks/slack_groute.log; exit 1; }
+	DB=$(BACKEND_DIR)/route.odb SPEF=$(BACKEND_DIR)/route.spef OUT=$(BACKEND_DIR)/checks/slack_route.tsv \
+	  $(backend_slack) >$(BACKEND_DIR)/checks/slack_route.log 2>&1 || { tail -n 20 $(BACKEND_DIR)/checks/slack_route.log; exit 1; }
+	python3 flow/slack_loss.py $(BACKEND_DIR)/checks/slack_groute.tsv $(BACKEND_DIR)/checks/slack_route.tsv \
+	  $(BACKEND_DIR)/checks/slack_loss.tsv
