@@ -132,6 +132,10 @@ exit  meaning
 
 r14's first ECO ran the plain router inside the edit process after its touched-net route left one short, and grew to 46 GB without finishing. On the same routed database, the rounds cleared that short in the second round, in 23 minutes at 9.6 GB (``runs/r14_clock_tree_margin.rst``, ``runs/r15_eco_rounds.rst``).
 
+The touched-net rounds are a weakness of the flow. They converged on r15, whose ECO touched 24 nets, with checks counting 5, 1 and 0 markers, and sign-off's routing check passed on the result (r15b). They did not converge on the routed trial r15t, whose ECO touched 46 nets. With either round rule its checks counted 7, 13 and 8 markers, and the stage handed over to the plain router. Every marker after round 1 was a corner spacing on M2 or M4 or an end-of-line rule on M4 between a net that the round routed and one that it held, in the enumerator's and register file's wiring between y = 138 and 188 um. The router does not apply these rules against held wiring, and it repeats itself, so a round against the same held wires gives the same markers. Routing both nets of a marker only moves the conflict to the next held neighbour in the same crowded rows (``runs/r15_tree_trials.rst``).
+
+A later functional or timing ECO must therefore expect the rounds to end clean only for a few dozen nets outside crowded rows. Nets in the enumerator and register file rows will most likely need the plain router, which reroutes the whole die in up to 150 minutes at about 40 GB, so such an ECO should be planned as a full detailed route. A clean build avoids the ECO altogether: the global route stage repairs setup with a margin (see Routing), so that the routed layout passes the ECO's first test unchanged.
+
 Outputs
 -------
 
