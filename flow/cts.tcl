@@ -204,14 +204,7 @@ report_tns -max
 # Hold is repaired with 10 ps over the SDC's 8 ps uncertainty, because the
 # extracted layout reads fast-corner hold up to 20 ps worse than this estimate.
 repair_timing -setup -setup_margin 0
-
-# The kit's hold buffers (HB1xp67 to HB4xp67) are freed for hold repair
-# alone. The platform's xp pattern bars them as weak drivers, and without them
-# repair fills hold with BUFx2, which gives less delay for its area (a6: 2,436
-# inserted here for 1,892 endpoints).
-unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -allow_setup_violations
-set_dont_use {HB*xp67_ASAP7_75t_*}
 
 detailed_placement
 check_placement -verbose

@@ -116,9 +116,7 @@ repair_timing -setup -setup_margin $setup_margin
 # sign-off found hold misses on r08 only at two scan inputs, both from a
 # reference register chosen without parasitics, which the SDC read above
 # removes.
-unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -allow_setup_violations
-set_dont_use {HB*xp67_ASAP7_75t_*}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair_timing.rpt
