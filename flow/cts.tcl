@@ -31,10 +31,14 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $sram_clock_pins] SRAM clock pins"
 
 # CLOCK TREE
+# The tree builder's dummy loads are left out. On a6 they were 1,539
+# inverters that drive nothing (141 um2, 0.40 points of the core), put on
+# light leaf nets to even out their load.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # SRAMS ON THE REGISTER TREE

@@ -19,7 +19,7 @@ if {[info exists ::env(SPEF)]} {
 read_sdc $sdc_file
 
 # ENDPOINTS AT SS
-set slack_window 60.0
+set slack_window 150.0
 set paths [find_timing_paths -path_delay max -corner ss -group_path_count 1000000 \
   -endpoint_path_count 1 -slack_max $slack_window]
 if {![llength $paths]} { error "no setup endpoint within $slack_window ps" }

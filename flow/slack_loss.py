@@ -45,19 +45,17 @@ worst_estimated = min(estimated.values())
 worst_extracted = min(extracted.values())
 
 # ENDPOINTS NEAR CRITICAL
-# Both tables stop 60 ps above their worst endpoint, so an endpoint within the
-# window on one side is found on the other unless it moved by more than that.
 near = sorted(
     name for name in set(estimated) | set(extracted)
     if estimated.get(name, 1e9) < worst_estimated + arguments.window
     or extracted.get(name, 1e9) < worst_extracted + arguments.window
 )
+# Both tables stop 150 ps above zero slack, far beyond any change seen
+# between the two, so an endpoint near critical on one side must be on the
+# other.
 missing = [name for name in near if name not in estimated or name not in extracted]
-late = [name for name in missing if name not in estimated]
-if late:
-    fail(f"{len(late)} endpoints near critical once routed were not near critical at global route, "
-         f"the first {late[0]}")
-near = [name for name in near if name in estimated and name in extracted]
+if missing:
+    fail(f"{len(missing)} endpoints near critical are in one table only, the first {missing[0]}")
 
 losses = {name: estimated[name] - extracted[name] for name in near}
 with open(arguments.output, "w") as table:
@@ -69,8 +67,7 @@ with open(arguments.output, "w") as table:
 # SUMMARY
 values = sorted(losses.values())
 print(f"worst slack: global route {worst_estimated:.2f} ps, routed {worst_extracted:.2f} ps")
-print(f"endpoints within {arguments.window:.0f} ps of critical: {len(near)} "
-      f"({len(missing)} more read over 60 ps once routed)")
+print(f"endpoints within {arguments.window:.0f} ps of critical: {len(near)}")
 print(f"loss: worst {values[-1]:.2f} ps, median {statistics.median(values):.2f} ps, "
       f"best {values[0]:.2f} ps")
 negative = [name for name in near if extracted[name] < 0]
