@@ -31,15 +31,26 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $sram_clock_pins] SRAM clock pins"
 
 # CLOCK TREE
-# The tree builder's dummy loads are left out. On a6 they were 1,539
-# inverters that drive nothing (141 um2, 0.40 points of the core), put on
-# light leaf nets to even out their load.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -dont_use_dummy_load \
   -repair_clock_nets
+
+# DUMMY LOADS
+# The tree builder hangs inverters that drive nothing on light leaf nets to
+# even out their load (a6: 1,539 of them, 141 um2, 0.40 points of the core).
+# They are removed once the tree is built, which keeps its topology. Building
+# without them gave a tree whose clusterer branches read up to 61 ps at
+# global route.
+set dummy_loads 0
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr dummy_loads
+  }
+}
+puts "Removed $dummy_loads dummy loads"
 
 # SRAMS ON THE REGISTER TREE
 proc leaf_buffers {block root_net_name} {
