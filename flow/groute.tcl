@@ -95,11 +95,11 @@ report_clock_network_slew "at global route"
 read_sdc $sdc_file
 
 # REPAIR ON GLOBAL ROUTES
-# Slews are repaired 12.5% under the limits. Detailed routing took the two
-# SDFHx1 QN nets that r14 and r15 left over the 320 ps limit to up to 1.143
-# times these estimates (g_lane[0].u_lane/anchor_held[29], 301.8 ps here and
-# 344.9 ps routed), so a net must read 320 / 1.143 = 280 ps here.
-repair_design -slew_margin 12.5
+# Slews are repaired 26% under the limits. Detailed routing took scan-enable
+# pins on r15s to up to 1.344 times these estimates (an SE pin in
+# g_lane[0].u_lane/u_rsqrt, 231.1 ps here and 310.7 ps routed), so a pin must
+# read 320 / 1.344 = 238 ps here.
+repair_design -slew_margin 26
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair_design.rpt
