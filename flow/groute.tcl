@@ -104,11 +104,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair_design.rpt
 
-# Setup is repaired with 16 ps over the SDC, the largest loss of slack from
-# these estimates to extraction at any endpoint of r15t (15.25 ps, in the
+# Setup is repaired with 20 ps over the SDC, the largest loss of slack from
+# these estimates to extraction at any endpoint of r15s (19.07 ps, in the
 # enumerator), so that the routed layout needs no ECO.
 estimate_parasitics -global_routing
-set setup_margin 16
+set setup_margin 20
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired with 10 ps over the SDC's 8 ps uncertainty, for the
