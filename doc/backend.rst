@@ -50,6 +50,8 @@ Clock tree
 
 Both clocks enter at the middle of the south edge. The tree uses BUFx12 throughout and BUFx24 at the roots, with clock wires estimated on M5 (19 ohm/um) rather than at the platform's average of 51 ohm/um. The tree builder would put the SRAMs on a macro tree of their own that runs ahead of the registers, so their clock pins are taken off before the tree is built. Each SRAM then gets a BUFx12 beside the leaf buffer nearest to its pin, fed from that leaf's input net, so that it is clocked with the registers.
 
+The tree builder hangs inverters that drive nothing (``clkload``) on light leaf nets to even out their load. On a6's tree there were 1,539 of them, 141 um2 or 0.40 points of the core, and the tree stage removes them as soon as the tree is built, so the tree keeps the builder's topology. Building the tree without them instead gave a different tree whose clusterer branches read up to 61 ps at global route (r15n). Removing them moved the register spread at SS from 74.6 to 76.3 ps on placement estimates and cut the tree stage's hold buffers from 2,436 to 2,343 (``runs/r15_setup_margin.rst``).
+
 The SDCs hold every pin of the clock network to 60 ps of slew at every corner (specification, Clock tree). The tree builder gives each clock gate a shallow tree of its own, and the registers of a gated group can lie far apart, because the register clones of a broadcast group sit near their loads. The four branch buffers of one anchor FIFO entry's ``entry_clk`` each drove registers spread over about 50 x 95 um, and the sorter's ``handoff_clk`` branch drove six leaf buffers up to 117 um away. Earlier runs repaired only the register and SRAM pins, with a buffer beside each slow group, which left the long wire in front of those buffers: on r12 20 buffer inputs inside the tree read over 60 ps at SS, the worst 87.3 ps, while every register pin stayed under 59.1 ps.
 
 The tree stage now aims at 46 ps at SS at the inputs of buffers and gates and 50 ps at the registers, on placement estimates (specification, Clock tree, gives the margins). The driver of each net with a slow pin is upsized one size at a time (BUFx12 to BUFx16f to BUFx24, ICGx1 up to ICGx5). A slow pin more than 25 um from its driver then moves to a buffer of the same tree, the same depth and the same clock gate or port that lies at most half as far away, where there is one, and each buffer takes at most one such pin. The move keeps the number of buffers from root to register that the tree builder balanced, where a repeater would add one to that branch. A net inside the tree whose driver is already a BUFx24 is then split once: a copy of the driver on the same input takes the half of its loads that lies farther away. The copy is merged back unless both nets then meet their targets, because a copy stands on its driver's site and does nothing for a pin that is slow for its wire (on r15, 14 of 15 copies still needed a repeater). The pins that are still slow are grouped in squares of 15 um, and each group gets a BUFx12 of its own. A group within 25 um of its driver gets it at its centre. A farther group is slow because of the wire to it, so its buffer is placed halfway along that wire. A repeater is never given another in front of it or behind it, since each level delays its registers by about 25 ps at SS and a stacked pair set r15's register spread. In a later round a repeater with a slow input moves halfway towards its driver, and one with slow loads halfway towards them (``runs/r15_tree_trials.rst``). We chose repeaters over the other two fixes. Keeping a gated group together in placement would undo the register clones, which are spread on purpose, and a clock gate cloned for each placed group would add gates that the equivalence and rtl checks must pair with the RTL's single gate, for the same wire that a repeater shortens. Two port nets needed the same treatment. The ``clk`` port drove 74 um of wire to the tree's first buffer, which read 68.8 ps at SS on global routes behind the SDC's input driver, so a BUFx12 now stands at the port. The first ``axil_clk`` balance buffer drives the 90 um of wire from the pin to that clock's tree, which read 60.7 ps at SS on global routes even behind a BUFx24, so after balancing the chain is repaired like the tree and that wire gets a repeater. The stage prints the worst slew at the sinks and over the whole tree after the tree, after the repair and after timing repair, with every pin still over the target, and the global route stage prints the same on wire parasitics. A second repair after timing repair stopped the timer with ``EST-0104`` on r09, so it is not done. The global route stage lists every pin over 54 ps inside the tree or 55 ps at a register. The ECO upsizes the driver of any tree pin over 58 ps at SS on the extracted layout, which leaves 2 ps for the final extraction, and splits a driver that is already the largest buffer, as the tree stage does. r13 had one main-tree net, a BUFx24 driving eight BUFx24, that read 49.5 ps on placement estimates, 55.7 ps on global routes and 61.4 ps once routed (``runs/r13_clock_tree_slew.rst``). The split in the tree stage was made for it.
@@ -69,7 +71,9 @@ The port budgets count from the register nearest each clock's mean arrival, whic
 
 Every legalization from placement on keeps one free site on each side of a cell (``set_placement_padding``). Without it, abutting cells put their M2 pin-access stubs within the end-of-line keep-out of each other (0.031 um beyond a line end on M2), and 8,298 of the 24,556 markers of r08's first detailed-route pass were M2 ``eolKeepOut``.
 
-Global routing, its repair, antennas and fill form the ``groute`` stage, whose database holds the guides. Its ``repair_design`` works 12.5% under the slew limits, because detailed routing took a scan flop's output net on r14 to 1.143 times its global-route slew (301.8 to 344.9 ps against 320), and 320 / 1.143 is 280 ps. The ``route`` stage runs only the detailed router, so a detailed route that is stopped or changed restarts without repeating the half hour before it.
+Global routing, its repair, antennas and fill form the ``groute`` stage, whose database holds the guides. The ``route`` stage runs only the detailed router, so a detailed route that is stopped or changed restarts without repeating the half hour before it.
+
+The global route stage repairs with margins taken from the routed layouts, so that the routed design passes the ECO's first test unchanged. ``repair_design`` works 26% under the slew limits. Detailed routing took a scan flop's QN net on r14 to 1.143 times its global-route slew (301.8 to 344.9 ps against 320), and scan-enable pins in the lane on r15s to 1.344 times (231.1 to 310.7 ps), so a pin must read 320 / 1.344 = 238 ps here. With the earlier 12.5% r15s left five anchor FIFO SE pins 0.06 to 0.31 ps over 320 ps. Setup is repaired 20 ps over the SDC in both setup repairs, and the second runs whenever setup is under that margin. ``make slack-loss`` lists every endpoint within 30 ps of critical at SS with its slack on the stage's estimates and on the route stage's extraction. Most endpoints gain 27 to 29 ps at the median, but the enumerator's ``anchor_select`` and ``anchor_onehot`` registers, fed from the register file through 13 to 16 cells, lose: up to 6.84 ps on r15, 15.25 ps on r15t and 19.07 ps on r15s. On r15t's worst endpoint 7.6 ps of the loss is clock, because its capture branch on the 11-level register tree sped up by 27.1 ps once extracted and its launch branch behind the register file's clock gate by 19.5 ps. The margin is the largest loss rounded up. On a6's tree 16 ps took 1,176 resizes instead of 512 (216 upsizes instead of 82, the rest threshold-voltage swaps), 13 buffers instead of 6 and 10 more hold buffers, 5.0 um2 in all, and the routed layout read +5.23 ps (``runs/r15_setup_margin.rst``).
 
 On the hierarchical netlist at 54% (r05) global routing found no overflow, with M2 at 47% and M3 at 42% of their reduced capacity and M5 to M7 nearly empty. With eight threads the detailed router's passes took 51, 68 and 42 minutes at up to 39 GB and left 27,837, 3,699 and 2,222 markers, most of them M2 end-of-line keep-out and M2 and M3 spacing. Detailed routing then needs two to three hours, which is why the layer reservations are judged again at global route (r07). With the reservations of r07 the r06 netlist routed in five passes (24,556, 2,709, 1,470, 23 and 0 markers; 43, 58, 32, 18 and 5 minutes; 39 GB at the peak), r08.
 
