@@ -258,7 +258,7 @@ No TT views are handed off, although sign-off also times TT.
 Known limits and open items
 ---------------------------
 
-- The specification now holds every pin of the clock network to 60 ps at every corner. Release 1.1's tree (r12) has 20 buffer inputs over it at SS, the worst at 87.3 ps (83.8 ps at TT, 85.0 ps at FF), while its register clock pins stay within 59.1 ps at SS and 55.7 ps at TT. Its hand-off SDCs carry no clock-path limit. The rebuilt tree of r13 missed the limit at SS at two inner pins (61.4 ps). r15, with the tree held to the margins that r13 showed, meets it on its final layout (52.4 ps at SS, 47.0 ps at TT, 45.3 ps at FF, in both modes), but it failed sign-off's routing check (five markers on two nets that its ECO routed) and the project's floorplan check (59.57% utilization, 0.03 points over), so no release carries the new tree yet. The ECO's rounds now include a design rule check, and on r15's build folder sign-off's routing check then passed (r15b). A routed trial of a tree with less area (r15t) read 59.50% after routing, but its ECO did not end clean in its rounds, so the utilization miss is still open.
+- The specification now holds every pin of the clock network to 60 ps at every corner. Release 1.1's tree (r12) has 20 buffer inputs over it at SS, the worst at 87.3 ps (83.8 ps at TT, 85.0 ps at FF), while its register clock pins stay within 59.1 ps at SS and 55.7 ps at TT. Its hand-off SDCs carry no clock-path limit. The rebuilt tree of r13 missed the limit at SS at two inner pins (61.4 ps). r15, with the tree held to the margins that r13 showed, meets it on its final layout (52.4 ps at SS, 47.0 ps at TT, 45.3 ps at FF, in both modes), but it failed sign-off's routing check (five markers on two nets that its ECO routed) and the project's floorplan check (59.57% utilization, 0.03 points over), so no release carries the new tree yet. The ECO's rounds now include a design rule check, and on r15's build folder sign-off's routing check then passed (r15b). The tree stage now removes the tree builder's dummy loads, and the global route stage repairs with setup and slew margins measured on routed layouts. A routed trial of these changes (r15d) passed the ECO unchanged, with setup +7.9 ps at SS, hold +1.1 ps at FF, the worst clock pin at 57.2 ps at SS and 59.10% utilization, but no clean run of them has been made, so the utilization miss is still open.
 - A later functional or timing ECO on this block should be planned with a full detailed route. The ECO stage routes only the nets that it touched, in rounds, with every other net held. On r15 its 24 nets ended clean in three rounds and passed sign-off's routing check. On the routed trial r15t its 46 nets did not, because the router does not check corner spacing and end-of-line rules against held wiring in the crowded enumerator and register file rows, and the whole-die router (up to 150 minutes at about 40 GB) had to take over.
 - Release 1.0 (r11) was the same layout without sign-off, because the mutants check was open. Release 1.1 (r12) is signed off. The check passed once the SRAM models judged every chip enable in the bench, which changed no stage input. The views are those of a design that meets timing, slew, IR drop, DRC and LVS as sign-off judges them.
 - The hold margin is thin at FF: +5.2 ps on ``u_front_end/u_sorter`` inside the block, and +11.3 ps at SS from ``scan_in[4]``. The 8 ps hold uncertainty is already counted. No flat timing of the block inside a top has been run.

@@ -1,12 +1,12 @@
 r15s to r15d: setup margin at global route
 ==========================================
 
-The routed trial r15t read setup -7.31 ps at SS on its extracted layout where its global route stage had repaired setup to +0.02 ps, so its ECO had to edit, touched 46 nets, and its route rounds did not converge (``runs/r15_tree_trials.rst``). We measured the loss from global route to the routed layout at every endpoint near critical, derived a setup margin for the global route stage from it, and tried it on r15t's tree database. The margin cost area, and r15t already stood at 59.50% utilization, so the area came back out of the clock tree.
+The routed trial r15t read setup -7.31 ps at SS on its extracted layout where its global route stage had repaired setup to +0.02 ps, so its ECO had to edit, touched 46 nets, and its route rounds did not converge (``runs/r15_tree_trials.rst``). We measured the loss from global route to the routed layout at every endpoint near critical, derived a setup margin for the global route stage from it, and tried it on r15t's tree database. The margin cost area, and r15t already stood at 59.50% utilization, so the area came back out of the clock tree, whose builder had left 141 um2 of dummy loads. The last trial, r15d, passed the ECO's first test unchanged, with setup +7.91 ps at SS, hold +1.09 ps at FF and 59.10% utilization.
 
 Slack lost to extraction
 ------------------------
 
-``make slack-loss`` (``flow/endpoint_slack.tcl``, ``flow/slack_loss.py``) reads every setup endpoint at SS within 150 ps of zero on the global route stage's database, with parasitics estimated from its own guides, and on the route stage's database with its SPEF, and lists each endpoint within 30 ps of critical on either side with both slacks. The global-route reading repeats the stage's own figure (r15t: +0.02 ps, r15: +0.04 ps). The tables are ``runs/r15_slack_loss.tsv``, ``runs/r15t_slack_loss.tsv`` and ``runs/r15s_slack_loss.tsv``, written by that script from the two dumps of each run.
+``make slack-loss`` (``flow/endpoint_slack.tcl``, ``flow/slack_loss.py``) reads every setup endpoint at SS within 150 ps of zero on the global route stage's database, with parasitics estimated from its own guides, and on the route stage's database with its SPEF, and lists each endpoint within 30 ps of critical on either side with both slacks. The global-route reading repeats the stage's own figure (r15t: +0.02 ps, r15: +0.04 ps). The script stops when an endpoint near critical is missing from either dump. Our first dumps stopped at 60 ps, and on r15t it stopped with ``126 endpoints near critical are in one table only``, all of them endpoints that gained more than 30 ps, so the dumps now reach 150 ps. The tables are ``runs/r15_slack_loss.tsv``, ``runs/r15t_slack_loss.tsv`` and ``runs/r15s_slack_loss.tsv``, written by that script from the two dumps of each run.
 
 .. code-block:: text
 
@@ -110,9 +110,48 @@ utilization at global route (%)        59.503          59.08           59.099
 
 Against a6's global route, r15d has 141.1 um2 less in dummy loads and 8.1 um2 less in hold buffers, 5.2 um2 more for the slew margin, about 3.7 um2 more for the setup margin and three repeaters fewer in the tree. Two inner pins still read over the 54 ps listing, at two repeaters on the clusterer's ``g_entry[4].position_clk`` branch (55.4 and 54.3 ps), whose driver a6's tree also had and whose pins read under the listing there.
 
+r15d routed
+-----------
+
+r15d's global route database was then routed and run through the ECO at eight threads. Detailed routing took seven passes (28,522, 2,785, 1,561, 40, 7, 7 and 0 markers) in 103.4 minutes at 39.5 GB, against r15t's 68.9 minutes. The floorplan check passed on the routed database at 59.10%, 0.40 points under r15t. The ECO's first test passed the design unchanged, and the stage took 7.6 minutes:
+
+.. code-block:: text
+
+    Routed design: setup 7.9 ps, hold 1.1 ps, 0 slew or capacitance violations, 0 clock nets over 58 ps at a pin, axil_clk -5.2 ps after clk
+    No violations, the routed design passes unchanged
+    ECO route: no touched nets, path: none
+
+==============  ======  =====  ==============================================  ==================================================
+path            slack   depth  start                                           end
+==============  ======  =====  ==============================================  ==================================================
+setup, SS       +7.91   13     ``u_regfile/g_entry[31].value[42]``             ``u_enumerator/limit[4][4]``
+setup, SS       +8.01   13     ``u_regfile/g_entry[31].value[42]``             ``u_enumerator/limit[4][2]``
+setup, SS       +8.27   15     ``u_regfile/g_entry[11].value[41]``             ``u_enumerator/anchor_select[19]``
+hold, FF        +1.09   1      ``g_lane[0].u_lane/tanl_anchor_pipe[1][1]``     ``u_enumerator/limit[0][5]`` (SI)
+==============  ======  =====  ==============================================  ==================================================
+
+``make slack-loss``'s reading of it (``runs/r15d_slack_loss.tsv``) found the enumerator losing again, up to 19.19 ps at ``anchor_select[47]`` (35.56 to 16.37 ps), 0.8 ps inside the 20 ps margin. Its global-route reading was 19.91 ps where the stage had printed 20.01 ps, since the dump estimates from the stored guides rather than from the stage's incremental routes.
+
+The own clock report on the route stage's database and SPEF passed in both modes:
+
+.. code-block:: text
+
+    clock     scene     regs  mean_ps  skew_ps port_regs port_skew worst_off  limit
+    axil_clk  ss       201    362.2     30.2      195     30.0     15.2   89.1
+    clk       ss     19317    367.4     78.2      176     18.6     13.7   44.5
+    clk       ff     19317    234.2     57.2      176     16.0     12.3   44.5
+    Clock network in func: 2375 buffers, 126 clock gates, 0 dummy loads, 0 other cells, 19525 sink pins
+    corner   pins  worst_ps     over sink_pins  sink_ps inner_ps  worst pin
+    ss     24527      57.2        0     19525     57.2     51.3  u_back_end/u_clusterer/g_entry[14].y[7]$_DFF_P_/CLK
+    tt     24527      49.2        0     19525     48.1     49.2  clkbuf_slew9719/A
+    ff     24527      50.3        0     19525     44.4     50.3  clkbuf_slew9719/A
+    clock_report: PASS
+
+``shift`` read the same slews, with ``clk`` spread 35.2 ps at SS over its 11,670 chained registers. No inner pin read over 51.3 ps at SS once routed, so the two pins over the global-route listing came in under it. One of them, ``clkbuf_slew9719/A`` (55.4 ps at global route), is the worst pin at TT and FF. The register spread at SS is 78.2 ps against r15t's 73.3 ps, and the worst register pin 57.2 ps against 54.4 ps, 2.8 ps under the limit.
+
 What was not checked
 --------------------
 
 - The trials ran from r15's scan-stitched database. The tree stage ran at four threads and the later stages at eight, except r15n's global route at four. The clean run is at eight throughout.
 - The slew ratios come from r15s alone. The 1.344 is one SE net in the lane, and 99% of the pins over 200 ps routed stayed under 1.222.
-- The own clock report in ``shift`` and sign-off were not run on any of these databases.
+- Sign-off was not run on any of these databases, and the own clock report only on r15d's.

@@ -8,18 +8,9 @@ The picture is the routed layout of run r12, commit `baef4b1`, drawn by its fini
 
 ## Status
 
-Release 1.1 (commit `baef4b1`, run r12) is signed off against the targets it was built to. The specification has since tightened the clock tree: every pin of the clock network, not only the register clock pins, must have at most 60 ps of slew at every corner and in both modes, and both SDCs now set it. r12's tree had 20 buffer inputs over that limit at SS, the worst at 87.3 ps, at the end of long gated branches. The tree stage now repairs every tree pin, with repeaters on long branches (`runs/r13_clock_tree_slew.rst`).
+Release 1.1 (commit `baef4b1`, run r12) is signed off against the targets it was built to. The specification has since held every pin of the clock network to 60 ps of slew at every corner, and r12's tree misses that at 20 inner pins (87.3 ps at worst). No later run is signed off. r13 missed the limit at two inner pins (61.4 ps), and r15 met it but failed sign-off's routing check on five markers that its ECO left and the floorplan check by 0.03 points of utilization (`runs/r13_clock_tree_slew.rst`, `runs/r15_eco_rounds.rst`).
 
-r13 (commit `802e2ad`) is `make signoff SIGNOFF_ARGS=--record` from a fresh clone and an empty build folder. Every tree pin met the limit at TT and FF, and every register pin at every corner, but two inner pins missed it at SS: 61.4 and 61.2 ps at the inputs of two BUFx24 that `clkbuf_4_9_0_clk_regs`, itself a BUFx24, drives over 25 x 39 um. The own clock report therefore failed. Sign-off's own verdict on r13 was `SIGNOFF PASS dvf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with setup +0.8 ps at SS and hold +5.1 ps at FF. Sign-off does not judge a clock-path transition limit, so its electrical check passed with the two pins at 61.4 ps.
-
-We then measured how much routing adds to each tree net's slew over r13's three stages: up to 11.9 ps inside the tree and 9.6 ps at the registers over the tree stage's estimates, and 5.7 and 4.6 ps over global routes. The tree stage now aims at 46 ps inside the tree and 50 ps at the registers, and splits a main-tree driver that is already a BUFx24, so that the tree keeps its balanced levels (`runs/r14_clock_tree_margin.rst`). r14 (commit `5852bd6`) is the clean run of that change. On its routed, extracted layout, before the ECO, the own clock report (run by hand on the route stage's database and SPEF) read at most 52.4 ps at SS, 47.0 ps at TT and 45.3 ps at FF in both modes, inner pins 50.5 ps at SS, with setup +4.5 ps at SS and hold +2.0 ps at FF. Its first ECO left one short in its own router and fell back to the plain router over the whole die, which had not finished when the run was stopped. The ECO now routes the touched nets in rounds, each in a fresh process without timing data, and hands the nets at any marker to the next round (`runs/r14_clock_tree_margin.rst`).
-
-r15 (commit `9a94dfd`) is the clean run of that change. It repeats r14's databases up to routing byte for byte, and its ECO cleared the short in its second round, in 25 minutes at 9.6 GB. The own clock report passed on the final layout in both modes: 52.4 ps at SS, 47.0 ps at TT and 45.3 ps at FF, inner pins 50.5 ps at SS. Setup is +5.9 ps at SS and hold +4.8 ps at FF. Two checks failed, so the design at this commit is **not signed off** (`runs/r15_eco_rounds.rst`):
-
-- Sign-off gave `SIGNOFF FAIL dvf (not signed off): 27 passed; failed: routing`. Its routing check found five corner-spacing and end-of-line markers between two nets that the ECO routed and nets it held, which the router's own report had not shown.
-- The floorplan check read 59.57% utilization against 57.54 +- 2.0, 0.03 points over. The split tree and its hold repair added 23 um2 over r13, which had 0.04 points to spare.
-
-The ECO now runs the router's design rule check on every route round, in a process of its own, and hands what it finds to the next round. On r15's build folder at commit `d0ba9e9` (r15b) it found those markers, cleared them in a third round, and sign-off's routing check then passed on the new final layout (`runs/r15_eco_check.rst`). The tree stage now moves a far slow clock pin to a buffer of the same depth, keeps no split copy that misses its target and never stacks repeaters, and global route repairs slews 12.5% under the limits. Through global route on r15's database it read 59.503% utilization (r15: 59.564%) and a register spread of 77.4 ps at SS (98.3 ps), with no clock pin over the listing (`runs/r15_tree_trials.rst`). A routed trial of that tree (r15t) passed the floorplan check on its routed database at 59.50%, and the own clock report there read 54.4 ps at SS at worst and a register spread of 73.3 ps (r13: 74.2 ps), but its ECO touched 46 nets and the round checks kept finding corner-spacing and end-of-line markers against held wires (7, 13 and 8 in three rounds), so the stage fell back to the plain router, which was stopped for time. The touched-net router does not see those rules against the held nets' special wiring, and that has to be solved before a clean run. The utilization miss stands in `signoff/pending` until a final layout shows it closed. No clean run has been made of these changes, so release 1.2 is not made, and release 1.1 stays the release to use.
+Since r15 the ECO checks every route round with the router's design rule check (`runs/r15_eco_check.rst`), the tree stage stacks no repeaters and removes the tree builder's dummy loads (141 um2), and the global route stage repairs setup 20 ps and slews 26% beyond the limits, margins measured between global route and the extracted routed layouts so that the routed design needs no ECO. The routed trial of these changes from r15's database (r15d) read setup +7.9 ps at SS and hold +1.1 ps at FF, its ECO passed it unchanged, the own clock report passed in both modes (57.2 ps at worst, at SS), and its final layout passed the floorplan check at 59.10% (`runs/r15_setup_margin.rst`). The clean run of these changes has not been made, so the utilization miss stays in `signoff/pending` and release 1.1 stays the release to use.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
