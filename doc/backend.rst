@@ -82,7 +82,7 @@ The route stage extracts the routed database after writing it (extraction change
 ECO
 ---
 
-The ECO stage reads the route SPEF for both corners. If setup and hold are met, no net breaks a slew or capacitance limit (neither the kit nor the SDC limits fanout), no register clock pin is over 64 ps at SS and ``axil_clk`` is within 25 ps (about one balance stage) of ``clk``, it passes the database on unchanged. Otherwise it removes the fill, trims the ``axil_clk`` balance chain, upsizes the drivers of clock nets with a slow pin, repairs the electrical limits (``repair_design``) when any is broken, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move.
+The ECO stage reads the route SPEF for both corners. If setup and hold are met, no net breaks a slew or capacitance limit (neither the kit nor the SDC limits fanout), no pin of the clock network is over 58 ps at SS and ``axil_clk`` is within 25 ps (about one balance stage) of ``clk``, it passes the database on unchanged. Otherwise it removes the fill, trims the ``axil_clk`` balance chain, upsizes the drivers of clock nets with a slow pin, repairs the electrical limits (``repair_design``) when any is broken, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move.
 
 Only the nets whose pins, cells or places changed lose their wiring before the incremental global route, and only they are routed again (``flow/eco_route.tcl``). A plain detailed route on the routed block visits the whole die in every pass and moves neighbouring wires (55 minutes for the first pass at six threads on r08, 38 GB). So every other signal net is held: its wire is detached, its shapes are copied to special wiring that the router treats as fixed, and its guides and pin access points are set aside, and all of it is restored after the route. On the flow scripts' ``gcd`` example 16 touched nets routed in 11 s with every held wire unchanged.
 
