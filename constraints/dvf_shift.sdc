@@ -24,8 +24,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram_256x128 */fakeram7_256x32}]
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input, and scan_mode bypasses the
-# reset synchronizers and forces the clock gates open.
+# Shift mode: every scan flop takes its scan input, scan_en opens every clock
+# gate through its test enable, and scan_mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 

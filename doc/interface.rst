@@ -58,7 +58,7 @@ AXI4-Lite
 
 The port handles one transfer at a time. A write is taken once both ``awvalid`` and ``wvalid`` are high: ``awready`` and ``wready`` then rise together for one cycle, and ``bvalid`` follows and stays high until ``bready``. A read is taken with ``arready`` high for one cycle, and ``rvalid`` follows, held until ``rready``. When a write and a read are offered in the same cycle, the write is taken first. Address bits 1:0 are ignored.
 
-While either reset is active, and until both synchronized resets have released, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low and nothing is taken. A transfer offered in the first cycle after a reset ends waits for ``ready`` and then completes normally. It is taken at the sixth rising ``axil_clk`` edge after the later of the two reset pins rises, because the release passes two synchronizer stages and two plain stages in ``axil_clk``, and the port registers its ready signals. With ``scan_mode`` high the synchronizers are bypassed, so both resets act on the port and the core at once. An ``axil_rst_n`` during a transfer drops it without a response, and a ``rst_n`` alone lets a taken transfer finish.
+While either reset is active, and until both synchronized resets have released, ``awready``, ``wready`` and ``arready`` are low and nothing is taken. A transfer offered in the first cycle after a reset ends waits for ``ready`` and then completes normally. It is taken at the sixth rising ``axil_clk`` edge after the later of the two reset pins rises, because the release passes two synchronizer stages and two plain stages in ``axil_clk``, and the port registers its ready signals. With ``scan_mode`` high the synchronizers are bypassed, so both resets act on the port and the core at once. An ``axil_rst_n`` during a transfer drops it without a response, and ``bvalid`` and ``rvalid`` are low while it acts. A ``rst_n`` alone lets a taken transfer finish. A response that is valid stays valid, with its payload, until its handshake, and a response that is not yet valid rises at its usual edge, during the reset or not.
 
 Register map
 ------------
@@ -102,7 +102,7 @@ configuration write while an event arrives       the event uses the value latche
 ``run`` set while an event's first beat waits    the beat is taken as a first beat
 tree access while not drained                    SLVERR, memory unchanged
 write and read offered together                  write first
-AXI4-Lite during either reset                    not taken, no response
+AXI4-Lite during either reset                    not taken. A transfer taken before ``rst_n`` alone finishes with its response, and ``axil_rst_n`` drops it without one
 ``rst_n`` during an event                        event lost, no word, next event is resynchronization
 beat 129 of an event, or any beat 128 cycles on  the whole event is discarded with an error word at its ``tlast``
 a first beat with three words pending            waits, ``tready`` rises within two cycles of a word leaving

@@ -111,11 +111,11 @@ module dvf_axil_regs (
   assign s_axil_awready = (state == WRITE_READY) & released;
   assign s_axil_wready  = (state == WRITE_READY) & released;
   assign s_axil_arready = (state == READ_READY) & released;
-  assign s_axil_bvalid  = (state == WRITE_RESPONSE) & released;
-  assign s_axil_rvalid  = (state == READ_RESPONSE) & released;
+  assign s_axil_bvalid  = (state == WRITE_RESPONSE);
+  assign s_axil_rvalid  = (state == READ_RESPONSE);
 
-  // A core reset alone holds a taken transfer at its response, and an axil
-  // reset drops it.
+  // A core reset alone lets a taken transfer finish, so a response stays valid
+  // until its handshake. An axil reset drops the transfer.
   // The TREE_ACCESS state is copied into tree_reply, which loads the upper half
   // of the read data, because of fanout.
   always_ff @(posedge axil_clk) begin
@@ -164,13 +164,13 @@ module dvf_axil_regs (
         end
 
         WRITE_RESPONSE: begin
-          if (released && s_axil_bready) begin
+          if (s_axil_bready) begin
             state <= IDLE;
           end
         end
 
         READ_RESPONSE: begin
-          if (released && s_axil_rready) begin
+          if (s_axil_rready) begin
             state <= IDLE;
           end
         end

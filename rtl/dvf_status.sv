@@ -20,11 +20,14 @@ module dvf_status (
   output logic [31:0] cnt_errors
 );
 
+  // DRAINED
+  // evt_close covers the cycle between a tlast and its timer load, when the
+  // event is neither open nor counted in timer_count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_drained <= 1'b1;
     end else begin
-      st_drained <= !running & !event_open & (timer_count == 2'd0);
+      st_drained <= !running & !event_open & !evt_close & (timer_count == 2'd0);
     end
   end
 
