@@ -124,7 +124,7 @@ Survivors are written to the event's track buffer in arrival order, at addresses
 Sorter
 ------
 
-The sorter keeps the 32 survivors with the largest radius (highest pT). Among equal radii the earlier survivor is kept. The kept tracks are then ordered by ``z0`` ascending, equal ``z0`` in arrival order. This order gives the register file entries 0 to ``n - 1``, where ``n`` is at most 32.
+The sorter keeps the 32 survivors with the largest radius (highest pT). Among equal radii the earlier survivor is kept. The kept tracks are then ordered by the record's ``z0`` (``z0 >>> 1``) ascending, equal keys in arrival order. This order gives the register file entries 0 to ``n - 1``, where ``n`` is at most 32.
 
 The sorter does this one record a cycle with two insertion chains of 32 entries, each holding a key and a buffer address:
 
@@ -291,16 +291,16 @@ Event timing
 Contract
 ~~~~~~~~
 
-The contract with the track finder is on event starts. An event's first beat comes at least 504 cycles after the previous event's first beat, and its last beat (``tlast``) at most 127 cycles after its own first. One beat arrives a cycle at most, so a legal event has at most 128 beats and last beats are at least 377 cycles apart. An event with no track is one beat with ``valid`` clear and ``tlast`` set.
+The contract with the track finder is on event starts. An event's first beat comes at least 504 cycles after the previous event's first beat, counted between the edges that accept the two first beats, and its last beat (``tlast``) at most 127 cycles after its own first. One beat arrives a cycle at most, so a legal event has at most 128 beats and last beats are at least 377 cycles apart. An event with no track is one beat with ``valid`` clear and ``tlast`` set.
 
 An event breaks the contract when its first beat comes fewer than 504 cycles after the previous event's first beat, or when any of its beats comes 128 or more cycles after its first. Such an event is accepted and discarded whole. Its trigger word leaves on time with the error flag, and the sticky breach bit is set. The 504-cycle count restarts at every first beat except that of a resynchronization event.
 
-After a core reset the engine cannot know whether the track finder is in the middle of an event. The beats up to and including the first ``tlast`` after the reset form a resynchronization event, which is discarded and answered with an error word, like a breach, without setting the breach bit.
+After a core reset the engine cannot know whether the track finder is in the middle of an event. The beats up to and including the first ``tlast`` after the reset form a resynchronization event, which is discarded and answered with an error word, like a breach. It never sets the breach bit, even with a beat 128 or more cycles after its first.
 
 ``tready``
 ~~~~~~~~~~
 
-``s_axis_trk_tready`` is registered. While an event is open it is high. Between events it is high when the engine runs, a track buffer is free and fewer than three release timers are in use. It rises again within two cycles of a word leaving. It is low while the core reset is active and for the cycles that the reset synchronizer adds.
+``s_axis_trk_tready`` is registered. While an event is open it is high. Between events it is high when the engine runs, a track buffer is free and fewer than three release timers are in use. It rises again within two cycles of a word leaving. A core reset acts at the third rising ``clk`` edge after ``rst_n`` falls, and until then the port works as before. For a pin that falls between edges K and K+1, ``tready`` can still be high after edges K to K+2, and beats taken at K+1 to K+3 are lost with their event. ``tready`` is then low while the reset is active, and after ``rst_n`` rises the first beat is taken at the sixth rising ``clk`` edge after the pin rises.
 
 Legal traffic can leave three words pending between events for a short while (three last beats within 960 cycles), so ``tready`` may be low then. The next legal first beat comes at least 1,131 cycles after the oldest of those last beats, which is after its word has left. With legal traffic and the engine running, every beat is therefore accepted in the cycle it is offered, and the engine accepts an event every 504 cycles.
 
@@ -348,14 +348,14 @@ reset           minimum length                     effect of this reset alone
 ``axil_rst_n``  4 ``axil_clk`` cycles (8 ``clk``)  returns configuration to its reset values, so ``run`` clears and the engine stops at the next event boundary. Events in flight finish with their latched configuration. The AXI4-Lite port accepts nothing while it is active, and a transfer in progress is dropped without a response.
 ==============  =================================  ========================================================================================================================================================================================================================================================================================
 
-The minimum lengths cover the two release edges of the synchronizer, the two plain stages and one cycle of the slower clock in each domain that sees the reset. Registers of the datapath that carry no state meaning have no reset.
+A reset acts at the third edge of its clock after its pin falls, and until then the ports work as before. The minimum lengths cover the two release edges of the synchronizer, the two plain stages and one cycle of the slower clock in each domain that sees the reset. Registers of the datapath that carry no state meaning have no reset.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 Register groups with an enable (register file entries, sorter chains, cluster table, hand-off copy, tree input register, configuration latches) are clocked through ``dvf_clock_gate``, an ICG cell with its test enable on ``scan_en``. Its enable is the group's enable or the domain's reset, so a synchronous reset always sees a clock edge.
 
-Every flop but the four kit flops of the reset synchronizers is a scan flop, in up to eight chains, each on one clock, stitched by location after global placement.
+Every flop but the six kit flops of the three reset synchronizers is a scan flop, in up to eight chains, each on one clock, stitched by location after global placement.
 
 Clock tree
 ~~~~~~~~~~
