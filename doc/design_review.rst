@@ -55,8 +55,8 @@ The plan was read against the requirements by working concrete cases through it.
    * - R9
      - low
      - A tree write during ``rst_n`` completes and gets SLVERR
-     - The register port takes nothing while either reset is active
-     - ``axil``, ``reset_core``, ``reset_axil``
+     - The register port takes nothing while either reset is active. A response taken before ``rst_n`` alone stays valid through it until its handshake
+     - ``axil``, ``reset_core``, ``reset_axil``; ``response_through_core_reset`` in ``axil`` holds a write and a read response with ready low through ``rst_n`` alone and checks valid and payload at every ``axil_clk`` edge until the one handshake
    * - R10
      - low
      - The reset synchronizers cannot both clear asynchronously and be scan flops
@@ -81,7 +81,7 @@ The plan was read against the requirements by working concrete cases through it.
      - high
      - Software stops the engine while an accepted event is still in its tree walk and rewrites a tree
      - Tree access only while drained: ``run`` clear, no event open, every word sent; SLVERR otherwise
-     - ``axil`` (access while not drained gets SLVERR and changes nothing)
+     - ``axil`` (access while not drained gets SLVERR and changes nothing; ``tree_access_at_tlast`` takes a tree write or a ``STATUS`` read at each ``clk`` edge from one before to six after the ``tlast`` of an event stopped by ``CONTROL`` or by ``axil_rst_n``, with no older word pending, and checks SLVERR, the memory, ``drained`` = 0 until the word leaves, and the word)
    * - S3
      - medium
      - Vertices at (+10, 0) and (-10, 0) with equal z share r and merge

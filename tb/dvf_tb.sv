@@ -250,7 +250,7 @@ module dvf_tb;
   bit          open_event;
   int          core_low_since;
   int          axil_low_since;
-  int          last_reset_edge;
+  int          last_axil_reset_edge;
   int          pending_accepts [$];     // edges that accepted a tlast, word still to come
   logic [63:0] expected_words [$];
   int          expected_index [$];      // position of the word in the case's list
@@ -422,7 +422,8 @@ module dvf_tb;
     bit          axil_edge;
     bit          core_low;
     bit          axil_low;
-    bit          quiet_axil;
+    bit          quiet_ready;
+    bit          quiet_response;
     bit          bvalid_waiting;
     bit          rvalid_waiting;
     logic [1:0]  bresp_before;
@@ -440,7 +441,7 @@ module dvf_tb;
     rresp_before   = seen_rresp;
     rdata_before   = seen_rdata;
     tready_before  = seen_tready;
-    if (core_low || axil_low) last_reset_edge = now_edge;
+    if (axil_low) last_axil_reset_edge = now_edge;
 
     // HANDSHAKES AT THIS EDGE
     if (checking && !core_low && seen_tvalid && seen_tready) begin
@@ -467,11 +468,16 @@ module dvf_tb;
         if (seen_tready) miss("s_axis_trk_tready high during core reset");
         if (seen_trig_valid) miss("trig_valid high during core reset");
       end
-      quiet_axil = (core_low && now_edge >= core_low_since + AXIL_GRACE)
-                || (axil_low && now_edge >= axil_low_since + AXIL_GRACE);
-      if (quiet_axil && (seen_awready || seen_wready || seen_arready || seen_bvalid || seen_rvalid))
-        miss($sformatf("AXI4-Lite ready or response during reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
-                       seen_awready, seen_wready, seen_arready, seen_bvalid, seen_rvalid));
+      // A transfer taken before rst_n alone keeps its response through the reset, and the
+      // response checks below cover it. axil_rst_n drops the transfer.
+      quiet_ready    = (core_low && now_edge >= core_low_since + AXIL_GRACE)
+                    || (axil_low && now_edge >= axil_low_since + AXIL_GRACE);
+      quiet_response = axil_low && now_edge >= axil_low_since + AXIL_GRACE;
+      if (quiet_ready && (seen_awready || seen_wready || seen_arready))
+        miss($sformatf("AXI4-Lite ready during reset (awready %b wready %b arready %b)", seen_awready, seen_wready,
+                       seen_arready));
+      if (quiet_response && (seen_bvalid || seen_rvalid))
+        miss($sformatf("AXI4-Lite response during axil_rst_n (bvalid %b rvalid %b)", seen_bvalid, seen_rvalid));
       if (axil_low && now_edge >= axil_low_since + AXIL_GRACE) begin
         write_outstanding = 0;
         read_outstanding  = 0;
@@ -488,7 +494,7 @@ module dvf_tb;
         miss($sformatf("s_axis_trk_tready fell under legal traffic with %0d words pending", pending_accepts.size()));
 
       // AXI4-LITE RESPONSES
-      if (axil_edge && now_edge - last_reset_edge > 2 * AXIL_GRACE) begin
+      if (axil_edge && now_edge - last_axil_reset_edge > 2 * AXIL_GRACE) begin
         if (seen_awready != seen_wready) miss("awready and wready differ");
         if (bvalid_waiting && (!seen_bvalid || seen_bresp != bresp_before))
           miss("write response changed before bready");
@@ -508,7 +514,7 @@ module dvf_tb;
     open_event             = 1'b0;
     core_low_since         = 0;
     axil_low_since         = 0;
-    last_reset_edge        = 0;
+    last_axil_reset_edge   = 0;
     optional_words         = 0;
     first_word_after_reset = 1'b1;
     have_event_number      = 1'b0;
@@ -926,11 +932,13 @@ module dvf_tb;
   endtask
 
   // Queue the word of case event index and count it. A resynchronization word sets no breach.
-  task automatic expect_word(int index, bit resync);
+  // An event sent again out of its case order gives its event number as number.
+  task automatic expect_word(int index, bit resync, int number = -1);
     logic [63:0] word;
     int          tracks;
     int          pairs;
     word = word_file[index];
+    if (number >= 0) word[63:48] = 16'(number);
     expected_words.push_back(word);
     expected_index.push_back(index);
     if (word[45]) begin
@@ -1740,6 +1748,230 @@ module dvf_tb;
     wait_status(DRAINED, 1'b1, 100, "STATUS.drained after a reset in scan mode");
   endtask
 
+  // A response held with ready low through a pulse of rst_n alone stays valid, with its
+  // payload, until its handshake.
+  localparam int HOLD_AXIL_CYCLES = 40;
+
+  task automatic response_through_core_reset(bit write, int start, int phase);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] data_held;
+    logic [1:0]  response;
+    logic [1:0]  response_held;
+    bit          completed;
+    bit          valid;
+    bit          ready;
+    int          length;
+    int          waited;
+    int          handshakes;
+    int          fell_at;
+    int          changed_at;
+    string       channel;
+    string       what;
+
+    value   = $urandom & field_mask(SCORE_THRESHOLD);
+    length  = 8 + $urandom_range(4);
+    channel = write ? "write" : "read";
+    what    = $sformatf("%s response with rst_n low for %0d cycles from axil cycle %0d, phase %0d", channel, length,
+                        start, phase);
+    if (!write) write_register(SCORE_THRESHOLD, value);
+    handshakes = 0;
+    fell_at    = -1;
+    changed_at = -1;
+    axil_align();
+    fork
+      begin
+        if (write) axil_write(SCORE_THRESHOLD, value, 4'hF, response, completed, HOLD_AXIL_CYCLES);
+        else axil_read(SCORE_THRESHOLD, data, response, completed, HOLD_AXIL_CYCLES);
+      end
+      begin
+        // first axil_clk edge that sees valid
+        waited = 0;
+        do begin
+          axil_step();
+          waited++;
+        end while (!(write ? seen_bvalid : seen_rvalid) && waited < AXIL_TIMEOUT);
+        response_held = write ? seen_bresp : seen_rresp;
+        data_held     = seen_rdata;
+
+        fork
+          begin
+            axil_steps(start - 1);
+            if (phase != 0) step();
+            rst_n = 1'b0;
+            steps(length);
+            rst_n = 1'b1;
+          end
+          begin
+            // every axil_clk edge up to the handshake, then no further response
+            forever begin
+              valid = write ? seen_bvalid : seen_rvalid;
+              ready = write ? seen_bready : seen_rready;
+              if (!valid && fell_at < 0) fell_at = edge_count;
+              if (valid && changed_at < 0
+                  && ((write ? seen_bresp : seen_rresp) != response_held || (!write && seen_rdata != data_held)))
+                changed_at = edge_count;
+              if (valid && ready) break;
+              if (waited++ > AXIL_TIMEOUT) break;
+              axil_step();
+            end
+            handshakes = valid && ready;
+            repeat (8) begin
+              axil_step();
+              if (write ? seen_bvalid : seen_rvalid) handshakes++;
+            end
+          end
+        join
+      end
+    join
+
+    if (fell_at >= 0) miss($sformatf("%s: valid fell before its handshake at edge %0d", what, fell_at));
+    if (changed_at >= 0) miss($sformatf("%s: payload changed before its handshake at edge %0d", what, changed_at));
+    if (handshakes != 1) miss($sformatf("%s: %0d handshakes or responses, expected exactly one", what, handshakes));
+    if (!completed || response != OKAY || response_held != OKAY)
+      miss($sformatf("%s: completed %0d response %0d, expected OKAY", what, completed, response));
+    else if (!write && data != value)
+      miss($sformatf("%s: data %08h, expected %08h", what, data, value));
+    expect_register(SCORE_THRESHOLD, value, what);
+  endtask
+
+  // TREE ACCESS AROUND A TLAST
+  // Workload event 5 has 35 beats over 57 cycles, and inverting the root of tree 0 in any
+  // bank changes its word.
+  localparam int PROBE_EVENT = 5;
+
+  function automatic bit axil_edge_at(int edge_number);
+    return axil_clk == ((edge_number - edge_count) % 2 == 0);
+  endfunction
+
+  // Clear run inside the probe event, by a CONTROL write or a pulse of axil_rst_n, and take
+  // one tree write or STATUS read at clk edge offset from the edge that accepts its tlast.
+  task automatic probe_tlast(int offset, bit status_read, bit axil_reset, int number);
+    int          first;
+    int          last;
+    int          start;
+    int          tlast_edge;
+    int          take_edge;
+    int          word;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          completed;
+    string       access;
+    string       stop;
+    string       sign;
+    string       what;
+
+    first  = event_first[PROBE_EVENT];
+    last   = event_last[PROBE_EVENT];
+    word   = 256 * ((offset + 1) % 4);
+    access = status_read ? "STATUS read" : "tree write";
+    stop   = axil_reset ? "axil_rst_n" : "CONTROL";
+    sign   = offset < 0 ? "" : "+";
+    what   = $sformatf("%s at tlast edge %s%0d with run cleared by %s", access, sign, offset, stop);
+    write_run_config();
+    wait_tready(what);
+
+    // tlast on the clk edge that puts the access on an axil_clk edge
+    clear_schedule();
+    stream_elastic = 1'b0;
+    stream_stop    = 1'b0;
+    step();
+    start      = edge_count + 1;
+    tlast_edge = start + beat_offer(last) - beat_offer(first) + 1;
+    if (!axil_edge_at(tlast_edge + offset)) begin
+      start++;
+      tlast_edge++;
+    end
+    take_edge = tlast_edge + offset;
+    schedule_beats(first, last, start);
+    expect_word(PROBE_EVENT, 1'b0, number);
+    start_stream();
+
+    // stop inside the event
+    while (sched_accept.size() == 0) step();
+    if (axil_reset) pulse_reset(1'b0, 1'b1, 8, 0);
+    else write_register(CONTROL, 32'd0);
+
+    // An access offered at an axil_clk edge is taken two axil_clk edges later.
+    if (edge_count > take_edge - 4) miss($sformatf("%s: the stop ended at edge %0d, too late for edge %0d", what,
+                                                   edge_count, take_edge));
+    while (edge_count < take_edge - 4) step();
+    if (status_read) begin
+      axil_read(STATUS, data, response, completed);
+      if (!completed || response != OKAY || data[DRAINED] !== 1'b0)
+        miss($sformatf("%s: completed %0d response %0d STATUS %08h, expected drained 0", what, completed, response,
+                       data));
+      if (last_read_take != take_edge)
+        miss($sformatf("%s: taken at edge %0d, expected %0d", what, last_read_take, take_edge));
+    end else begin
+      axil_write(TREE_BASE + 13'(4 * word), ~tree_file[word], 4'hF, response, completed);
+      if (!completed || response != SLVERR)
+        miss($sformatf("%s: completed %0d response %0d, expected SLVERR", what, completed, response));
+      if (last_write_take != take_edge)
+        miss($sformatf("%s: taken at edge %0d, expected %0d", what, last_write_take, take_edge));
+    end
+    wait_stream();
+    if (sched_accept[sched_accept.size() - 1] != tlast_edge)
+      miss($sformatf("%s: tlast accepted at edge %0d, expected %0d", what, sched_accept[sched_accept.size() - 1],
+                     tlast_edge));
+
+    // drained only once the word has left
+    forever begin
+      read_register(STATUS, data);
+      if (data[DRAINED]) begin
+        if (last_read_take <= tlast_edge + TRIGGER_LATENCY)
+          miss($sformatf("%s: STATUS.drained read 1 at edge %0d, before the word due at edge %0d", what,
+                         last_read_take, tlast_edge + TRIGGER_LATENCY));
+        break;
+      end
+      if (edge_count > tlast_edge + TRIGGER_LATENCY + WORD_SLACK) begin
+        miss($sformatf("%s: STATUS.drained still 0 at edge %0d", what, edge_count));
+        break;
+      end
+    end
+    if (pending_accepts.size() > 0 || expected_words.size() > 0)
+      miss($sformatf("%s: the event's word was not checked", what));
+    if (!status_read) begin
+      read_register(TREE_BASE + 13'(4 * word), data);
+      if (data !== tree_file[word]) begin
+        miss($sformatf("%s: tree word %0d reads %08h, expected %08h", what, word, data, tree_file[word]));
+        write_register(TREE_BASE + 13'(4 * word), tree_file[word]);
+      end
+    end
+  endtask
+
+  // Each access is taken from one clk edge before the tlast to six after it, with no older
+  // word pending, so the event's word alone keeps the engine from draining.
+  task automatic tree_access_at_tlast();
+    int number;
+    prepare_case("workload");
+
+    // resynchronization event
+    clear_schedule();
+    stream_elastic = 1'b0;
+    stream_stop    = 1'b0;
+    step();
+    schedule_beats(event_first[0], event_last[0], edge_count);
+    expect_word(0, 1'b1);
+    start_stream();
+    wait_stream();
+    stop_engine("tlast probes");
+
+    number = 1;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -1; offset <= 6; offset++) begin
+        probe_tlast(offset, kind, 1'b0, number);
+        number++;
+      end
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset <= 3; offset++) begin
+        probe_tlast(offset, kind, 1'b1, number);
+        number++;
+      end
+    check_totals("tlast probes");
+    write_defaults();
+  endtask
+
   task automatic test_axil();
     logic [31:0] data;
     check_register_map();
@@ -1757,6 +1989,11 @@ module dvf_tb;
     scan_reset(1'b0, 1'b1);
     scan_reset(1'b1, 1'b1);
     check_trees_kept("after the resets");
+    for (int write = 0; write < 2; write++)
+      for (int start = 1; start <= 4; start++)
+        for (int phase = 0; phase < 2; phase++) response_through_core_reset(write, start, phase);
+    write_defaults();
+    tree_access_at_tlast();
     foreach (CONFIG_REGISTERS[i]) expect_register(CONFIG_REGISTERS[i], reset_value(CONFIG_REGISTERS[i]), "at the end");
   endtask
 
