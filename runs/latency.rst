@@ -11,7 +11,7 @@ Until now the bench printed only the workload's figures. It now ends every run w
 RTL
 ---
 
-``signoff run signoff/dvf.toml --only lock,design,bench`` on the commit that adds this record passed (lock, design, bench 16 of 16 items), with the figures 504, 960 and 38. The workload run printed:
+``signoff run signoff/dvf.toml --only lock,design,bench,coverage`` at commit ``8bb6801`` passed (bench 16 of 16 items), with the figures 504, 960 and 38. The workload run printed:
 
 .. code-block:: text
 
@@ -34,17 +34,17 @@ sorter             13     2                0       1       960       4,085   38
 config             14     1                0       1       960       2,718   38
 clusters           5      0                0       1       960       1,168   38
 wrap_reload        30     8                0       3       960       9,338   38
-vertices           73     26               0       4       960       14,523  38
+vertices           74     26               0       4       960       14,524  38
 reset_core         11     5                0       3       960       1,732   38
 reset_axil         6      3                0       1       960       1,732   38
 reset_both         11     5                0       3       960       1,732   38
-axil               0      0                0       0       --        0       --
-total              223    70               5       20      960       54,350  38
+axil               25     0                0       1       960       5,856   38
+total              249    70               5       21      960       60,207  38
 =================  =====  ===============  ======  ======  ========  ======  =====
 
 Trigger and lane give the shortest and the longest latency, which are equal in every run. The worstcase run holds the specification's worst case, a 32-track event with 496 pairs whose last beat comes 408 cycles after that of a 128-beat event with 496 pairs. The breach run's five breach words and the resynchronization words leave on time with the error flag. In the reset runs the pairs are those since the last core reset, because ``PAIR_COUNT`` and ``LANE_LATENCY`` clear with it.
 
-The RTL with the cloned registers (commit ``2b80b69``) was run again through ``signoff run signoff/dvf.toml --only lock,design,bench,coverage,mutants`` at commit ``908cbc5``. Its bench passed 16 of 16 items, and every run printed the same counts as the table above, 223 words and 54,350 pairs in all.
+The RTL with the cloned registers (commit ``2b80b69``) was run again through ``signoff run signoff/dvf.toml --only lock,design,bench,coverage,mutants`` at commit ``908cbc5``. Its bench passed 16 of 16 items, with 223 words and 54,350 pairs in all. The bench has since gained one event in the vertices run and the axil run's tree-access and held-response tests, which give the table above.
 
 Netlists of r11
 ---------------
