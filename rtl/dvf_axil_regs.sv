@@ -93,7 +93,8 @@ module dvf_axil_regs (
   } state_t;
 
   state_t state;
-  logic   tree_reply;      // in TREE_ACCESS, as tm_req is
+  logic   write_ready [2]; // in WRITE_READY, one for each half of tm_wdata
+  logic   tree_reply [4];  // in TREE_ACCESS, one for each byte of the read data
   logic   released;        // both synchronized resets are high
   logic   drained;
   logic   write_taken;
@@ -116,20 +117,36 @@ module dvf_axil_regs (
 
   // A core reset alone lets a taken transfer finish, so a response stays valid
   // until its handshake. An axil reset drops the transfer.
-  // The TREE_ACCESS state is copied into tree_reply, which loads the upper half
-  // of the read data, because of fanout.
+  // WRITE_READY and TREE_ACCESS are copied because of fanout. write_ready loads
+  // tm_wdata by halves, and tree_reply loads the read data by bytes. Each copy is
+  // set on the transition into its state and cleared otherwise, which matches the
+  // state because neither state lasts more than one cycle. The copies are
+  // unpacked so that synthesis keeps every one.
   always_ff @(posedge axil_clk) begin
     if (!rst_axil_n) begin
-      state      <= IDLE;
-      tm_req     <= 1'b0;
-      tree_reply <= 1'b0;
+      state  <= IDLE;
+      tm_req <= 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        write_ready[h] <= 1'b0;
+      end
+      for (int q = 0; q < 4; q++) begin
+        tree_reply[q] <= 1'b0;
+      end
     end else begin
-      tm_req     <= 1'b0;
-      tree_reply <= 1'b0;
+      tm_req <= 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        write_ready[h] <= 1'b0;
+      end
+      for (int q = 0; q < 4; q++) begin
+        tree_reply[q] <= 1'b0;
+      end
       case (state)
         IDLE: begin
           if (released && s_axil_awvalid && s_axil_wvalid) begin
             state <= WRITE_READY;
+            for (int h = 0; h < 2; h++) begin
+              write_ready[h] <= 1'b1;
+            end
           end else if (released && s_axil_arvalid) begin
             state <= READ_READY;
           end
@@ -137,9 +154,11 @@ module dvf_axil_regs (
 
         WRITE_READY: begin
           if (write_taken && write_tree && drained && s_axil_wstrb == 4'hF) begin
-            state      <= TREE_ACCESS;
-            tm_req     <= 1'b1;
-            tree_reply <= 1'b1;
+            state  <= TREE_ACCESS;
+            tm_req <= 1'b1;
+            for (int q = 0; q < 4; q++) begin
+              tree_reply[q] <= 1'b1;
+            end
           end else if (write_taken) begin
             state <= WRITE_RESPONSE;
           end else begin
@@ -149,9 +168,11 @@ module dvf_axil_regs (
 
         READ_READY: begin
           if (read_taken && read_tree && drained) begin
-            state      <= TREE_ACCESS;
-            tm_req     <= 1'b1;
-            tree_reply <= 1'b1;
+            state  <= TREE_ACCESS;
+            tm_req <= 1'b1;
+            for (int q = 0; q < 4; q++) begin
+              tree_reply[q] <= 1'b1;
+            end
           end else if (read_taken) begin
             state <= READ_RESPONSE;
           end else begin
@@ -232,11 +253,12 @@ module dvf_axil_regs (
       end
     end
     if (state == TREE_ACCESS) begin
-      s_axil_rdata[15:0] <= tm_rdata[15:0];
-      s_axil_rresp       <= OKAY;
+      s_axil_rresp <= OKAY;
     end
-    if (tree_reply) begin
-      s_axil_rdata[31:16] <= tm_rdata[31:16];
+    for (int q = 0; q < 4; q++) begin
+      if (tree_reply[q]) begin
+        s_axil_rdata[8 * q +: 8] <= tm_rdata[8 * q +: 8];
+      end
     end
   end
 
@@ -249,12 +271,21 @@ module dvf_axil_regs (
       tm_bank      <= s_axil_awaddr[11:10];
       tm_bank_copy <= {8{s_axil_awaddr[11:10]}};
       tm_addr      <= s_axil_awaddr[9:2];
-      tm_wdata     <= s_axil_wdata;
     end else if (read_taken) begin
       tm_we        <= 1'b0;
       tm_bank      <= s_axil_araddr[11:10];
       tm_bank_copy <= {8{s_axil_araddr[11:10]}};
       tm_addr      <= s_axil_araddr[9:2];
+    end
+  end
+
+  // Each half of the write data is loaded on write_taken, decoded from its own
+  // copy of WRITE_READY.
+  always_ff @(posedge axil_clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (write_ready[h] && released && s_axil_awvalid && s_axil_wvalid) begin
+        tm_wdata[16 * h +: 16] <= s_axil_wdata[16 * h +: 16];
+      end
     end
   end
 

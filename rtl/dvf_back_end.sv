@@ -72,7 +72,7 @@ module dvf_back_end
   // CLUSTERER
   logic                          handoff_release;
   logic                          handoff_valid;
-  logic [1:0][CLUSTERS-1:0]      handoff_open;
+  logic [3:0][CLUSTERS-1:0]      handoff_open;
   logic [CLUSTERS-1:0][12:0]     handoff_x;
   logic [CLUSTERS-1:0][12:0]     handoff_y;
   logic [CLUSTERS-1:0][12:0]     handoff_z;

@@ -8,7 +8,7 @@ module dvf_cluster_select
 
   // HAND-OFF COPY
   input  logic                           handoff_valid,
-  input  logic [1:0][CLUSTERS-1:0]       handoff_open,      // one copy for each half of the table
+  input  logic [3:0][CLUSTERS-1:0]       handoff_open,      // one copy for each quarter of the table
   input  logic [CLUSTERS-1:0][12:0]      handoff_x,
   input  logic [CLUSTERS-1:0][12:0]      handoff_y,
   input  logic [CLUSTERS-1:0][12:0]      handoff_z,
@@ -41,10 +41,12 @@ module dvf_cluster_select
   // RANK
   // An entry's rank is the number of open entries ahead of it: a higher count,
   // or an equal count at a lower index. Ranks 6 and up are stored as 7.
-  // The open bits and counts arrive twice, and copy h of an entry serves its
-  // compares with the entries of table half h, so each compare of two entries
-  // is still made once.
-  localparam int HALF = CLUSTERS / 2;
+  // The counts arrive twice and the open bits four times. Copy h of an entry's
+  // count serves its compares with the entries of table half h, and copy q of
+  // its open bit those with quarter q, so each compare of two entries is still
+  // made once.
+  localparam int HALF    = CLUSTERS / 2;
+  localparam int QUARTER = CLUSTERS / 4;
 
   logic [CLUSTERS-1:0][3:0] rank;
   logic [CLUSTERS-1:0][2:0] place;
@@ -56,9 +58,9 @@ module dvf_cluster_select
       rank[i] = '0;
       for (int j = 0; j < CLUSTERS; j++) begin
         if (j < i) begin
-          ahead = handoff_open[i / HALF][j] & (handoff_count[i / HALF][j] >= handoff_count[j / HALF][i]);
+          ahead = handoff_open[i / QUARTER][j] & (handoff_count[i / HALF][j] >= handoff_count[j / HALF][i]);
         end else if (j > i) begin
-          ahead = handoff_open[i / HALF][j] & (handoff_count[i / HALF][j] > handoff_count[j / HALF][i]);
+          ahead = handoff_open[i / QUARTER][j] & (handoff_count[i / HALF][j] > handoff_count[j / HALF][i]);
         end else begin
           ahead = 1'b0;
         end
@@ -71,7 +73,7 @@ module dvf_cluster_select
   // with one cycle of delay and need no enable.
   always_ff @(posedge clk) begin
     for (int i = 0; i < CLUSTERS; i++) begin
-      if (handoff_open[i / HALF][i] && rank[i] < 4'(SLOTS)) begin
+      if (handoff_open[i / QUARTER][i] && rank[i] < 4'(SLOTS)) begin
         place[i] <= rank[i][2:0];
       end else begin
         place[i] <= 3'd7;
@@ -82,7 +84,7 @@ module dvf_cluster_select
   always_comb begin
     open_total = '0;
     for (int i = 0; i < CLUSTERS; i++) begin
-      open_total = open_total + 5'(handoff_open[i / HALF][i]);
+      open_total = open_total + 5'(handoff_open[i / QUARTER][i]);
     end
   end
 

@@ -32,7 +32,7 @@ module dvf_clusterer
   // HAND-OFF COPY
   input  logic                           handoff_release,
   output logic                           handoff_valid,
-  output logic [1:0][CLUSTERS-1:0]       handoff_open,      // one copy for each half of the table
+  output logic [3:0][CLUSTERS-1:0]       handoff_open,      // one copy for each quarter of the table
   output logic [CLUSTERS-1:0][12:0]      handoff_x,
   output logic [CLUSTERS-1:0][12:0]      handoff_y,
   output logic [CLUSTERS-1:0][12:0]      handoff_z,
@@ -474,8 +474,9 @@ module dvf_clusterer
   end
 
   // HAND-OFF COPY
-  // The open bits and counts are registered twice, one copy for each half of
-  // the selection's rank table, because of fanout.
+  // The open bits are registered four times, one copy for each quarter of the
+  // selection's rank table, and the counts twice, one for each half, because of
+  // fanout.
   logic handoff_clk;
 
   always_ff @(posedge clk) begin
@@ -494,7 +495,7 @@ module dvf_clusterer
   );
 
   always_ff @(posedge handoff_clk) begin
-    handoff_open      <= {2{open_entries}};
+    handoff_open      <= {4{open_entries}};
     handoff_x         <= entry_x;
     handoff_y         <= entry_y;
     handoff_z         <= entry_z;
