@@ -46,6 +46,26 @@ Trigger and lane give the shortest and the longest latency, which are equal in e
 
 The RTL with the cloned registers (commit ``2b80b69``) was run again through ``signoff run signoff/dvf.toml --only lock,design,bench,coverage,mutants`` at commit ``908cbc5``. Its bench passed 16 of 16 items, with 223 words and 54,350 pairs in all. The bench has since gained one event in the vertices run and the axil run's tree-access and held-response tests, which give the table above.
 
+Netlists of r16
+---------------
+
+Sign-off's gatesim check of run r16 (stages at ``7f0ff6a``, sign-off at ``27511c2``, the bench of the table above) ran every bench run on the synthesized netlist and on the final netlist, each from four starts (three random, all ones), and passed all 24 items. The ``LATENCY`` lines of the 48 logs of each netlist sum to:
+
+==================  =========  ==========
+figure              synthesis  final
+==================  =========  ==========
+runs                48         48
+words checked       996        996
+496-pair events     280        280
+breach words        20         20
+trigger latency     960        960
+pairs checked       240,828    240,828
+lane latency        38         38
+failed checks       0          0
+==================  =========  ==========
+
+Each start repeats the RTL table exactly, four times 249 words and 60,207 pairs.
+
 Netlists of r11
 ---------------
 
@@ -89,7 +109,7 @@ Sign-off's gatesim check of run r08 (commit ``22ff84c``) ran the bench as it was
 
 All 96 logs (12 runs, four starts, two netlists) read 960 to 960 for every word, the axil run aside, which has none. That bench already compared ``LANE_LATENCY`` with 38 after every case, and all 24 items passed, so every pair in those ranges read 38 on both netlists. Those logs have no ``LATENCY`` lines, so the counts of pairs, 496-pair events and breach words on the netlists are not recorded for r08.
 
-**Netlist figures of the closure run: not yet measured.** Sign-off's gatesim logs of that run will carry the ``LATENCY`` lines.
+
 
 Failing case
 ------------

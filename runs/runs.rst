@@ -28,6 +28,7 @@ r15s  ``c35ffb6``  ECO            +5.2      0         +1.9 (FF)   0         0   
 r15h  ``464c793``  clock tree     -174.0    -2.28     +8.1 (FF)   --        --      --          ``r15_setup_margin.rst``
 r15n  ``cc880d2``  global route   +14.8     0         +3.8 (FF)   0         --      --          ``r15_setup_margin.rst``
 r15d  ``d6737b3``  ECO            +7.9      0         +1.1 (FF)   0         0       --          ``r15_setup_margin.rst``
+r16   ``7f0ff6a``  GDS            +0.05     0         +2.9 (FF)   0         0       20,507      ``r16_clean_run.rst``
 ====  ===========  =============  ========  ========  ==========  ========  ======  ==========  ==================================
 
 The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has reached the clock tree. r07 judged the global-route layer reservations on the r04 database. r08 is the first routed layout and GDS, of the r06 netlist; its figures are sign-off's on the extracted layout (hold is worst at SS there), and it has not been through the ECO.
@@ -49,3 +50,5 @@ r15b is r15's build folder with the ECO and the finish stage run again at ``d0ba
 r15t is the routed trial of the tree stage's sixth version (a6), from r15's scan-stitched database with the tree and global route stages at four threads and the route stage and ECO at eight. Its slack and hold are the route stage's, and its DRC count is the ECO's last round check. The ECO's rounds did not converge, and the plain router that followed was stopped, so it has no final layout.
 
 r15s is r15t's tree database run again through global route with the 16 ps setup margin (``c35ffb6``), then the route stage and the ECO. Its slack and hold are the route stage's, and its DRC count is the ECO's round check. The ECO repaired five scan-enable pins 0.3 ps over their slew limit and ended clean after one round. r15h and r15n are trials of the tree stage on r15's scan-stitched database, stopped after the tree and after global route. Their figures are the stages' own. r15d removes the tree builder's dummy loads (tree stage at ``d359bc7``) and repairs with the 20 ps setup and 26% slew margins at global route (``d6737b3``). Its figures are the route stage's, and its ECO passed the routed design unchanged.
+
+r16 is ``make signoff`` from an empty build folder, its stages at ``7f0ff6a`` (the port mend) and its own checks and sign-off at ``27511c2``, which changes no stage input. Its figures are sign-off's on the final layout. Sign-off passed every group, and every own check passed but the flop fanout check, which found four flops over 32 sinks, so r16 is not signed off.
