@@ -134,11 +134,34 @@ port registers from the mean arrival (ps)                     26.6              
 flop fanout, worst (sinks, limit 32)                          27                   27                   not recorded         39
 ============================================================  ===================  ===================  ===================  ==================
 
+Hand-off
+--------
+
+``make handoff`` (6.4 minutes) and ``make handoff-check`` (4.9 minutes, with the sign-off report of ``make signoff``) ran on r16's build after the verdict. The check passed on the files, the pins and the SDCs of both modes at SS and FF, and plain OpenSTA read setup +0.046 ps and hold +25.798 ps in ``func`` at SS, as the session that wrote the SDC did. The files are not released:
+
+=======================  ===========  ====================
+file                     bytes        SHA-256, first 16
+=======================  ===========  ====================
+``dvf.gds``              166,422,358  ``e7352fe483db0326``
+``dvf.lef``              49,086       ``1589f3ac38926d17``
+``dvf_ss.lib``           212,987      ``73ef668474472d46``
+``dvf_ff.lib``           212,531      ``d54e3160b743c85e``
+``dvf.v``                27,213,201   ``2a370c83a63d1723``
+``dvf_pg.v``             42,733,200   ``b76dd9d2b90aa86a``
+``dvf_ss.spef``          165,050,791  ``dda32e78888f067d``
+``dvf_ff.spef``          165,050,791  ``dda32e78888f067d``
+``dvf_func_ss.sdc``      140,085      ``76b5fd3dc258a99a``
+``dvf_func_ff.sdc``      132,121      ``ec53278c88cbbf0d``
+``dvf_shift_ss.sdc``     140,715      ``5ecba00ca282e302``
+``dvf_shift_ff.sdc``     132,707      ``5e408e5eec4edbe5``
+``dvf_scan_chains.tsv``  1,192,554    ``6eaf5ea4cae4b0b4``
+``SHA256SUMS``           1,021        --
+=======================  ===========  ====================
+
 Not run or not judged here
 --------------------------
 
 - The routed flop fanout of commit ``6b71df6``. Only its synthesized netlist was counted.
 - The routed setup margin held by 0.05 ps. The 20 ps margin at global route was derived on r15's netlist, and the enumerator lost up to 25.2 ps here, so the margin no longer covers the loss on every endpoint. The margin was not changed.
 - The ECO's round-1 router reported one violation, which its own design rule check did not count (182 markers at tile edges set aside after centred checks). Sign-off's routing check passed on the final layout.
-- ``make handoff`` ran on r16's build, but no hand-off of r16 is released.
 - Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.

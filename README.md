@@ -4,38 +4,34 @@ Chocorua-DVF is the displaced-vertex engine of one Level-1 track-trigger correla
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of run r12, commit `baef4b1`, drawn by its finish stage (metal layers; the SRAM abstracts have no layout).
+The picture is the routed layout of run r16 (stages at commit `7f0ff6a`), drawn by its finish stage (metal layers; the SRAM abstracts have no layout).
 
 ## Status
 
-Release 1.1 (commit `baef4b1`, run r12) is signed off against the targets it was built to. The specification has since held every pin of the clock network to 60 ps of slew at every corner, and r12's tree misses that at 20 inner pins (87.3 ps at worst). No later run is signed off. r13 missed the limit at two inner pins (61.4 ps), and r15 met it but failed sign-off's routing check on five markers that its ECO left and the floorplan check by 0.03 points of utilization (`runs/r13_clock_tree_slew.rst`, `runs/r15_eco_rounds.rst`).
-
-Since r15 the ECO checks every route round with the router's design rule check (`runs/r15_eco_check.rst`), the tree stage stacks no repeaters and removes the tree builder's dummy loads (141 um2), and the global route stage repairs setup 20 ps and slews 26% beyond the limits, margins measured between global route and the extracted routed layouts so that the routed design needs no ECO. The routed trial of these changes from r15's database (r15d) read setup +7.9 ps at SS and hold +1.1 ps at FF, its ECO passed it unchanged, the own clock report passed in both modes (57.2 ps at worst, at SS), and its final layout passed the floorplan check at 59.10% (`runs/r15_setup_margin.rst`). The clean run of these changes has not been made, so the utilization miss stays in `signoff/pending` and release 1.1 stays the release to use.
+Release 1.1 (commit `baef4b1`, run r12) is the signed-off release and stays the release to use. The specification has since held every pin of the clock network to 60 ps of slew, which r12's tree misses at 20 inner pins (87.3 ps at SS). r16 is the clean run of the current flow with the port mend of commit `7f0ff6a`. It meets that limit in both modes, and sign-off passed every group on it, but the project's flop fanout check found four flops over 32 sinks (39 at worst), so it is not signed off (`runs/r16_clean_run.rst`, `signoff/pending`). Commit `6b71df6` clones those registers (27 sinks at worst on its synthesized netlist) and has not been laid out.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +1.4 ps (+165 at TT, +243 at FF), extracted, sign-off | r12, `baef4b1` |
-| hold, 8 ps uncertainty | met at every corner | +11.3 ps at SS, +10.4 at TT, +5.2 at FF | r12, `baef4b1` |
-| clock-pin slew | at most 60 ps at TT | 55.7 ps | r12, `baef4b1` |
-| clock-tree slew, every pin | at most 60 ps at every corner and mode | r13 **missed** it: 61.4 ps at SS at two inner pins (r12: 87.3 ps inner, 59.1 ps at the registers). r15 meets it: 52.4 / 47.0 / 45.3 ps at SS / TT / FF, inner pins 50.5 ps at SS, in both modes, not signed off (routing, utilization) | r13, `802e2ad`; r15, `9a94dfd` |
-| port registers from the mean clock arrival | 44.6 ps | 26.6 ps (sign-off, 190 registers), 13.4 ps (own check, scan ports aside) | r12, `baef4b1` |
-| `axil_clk` against `clk`, mean arrival at SS | -- | 0.5 ps late (r08: 32.3 ps late) | r12, `baef4b1` |
-| event interval | one event every 504 cycles | 504 | sign-off bench, r12 |
-| trigger latency | fixed, at most 1,000 cycles | 960 for every word: 223 words on the RTL, 892 on each netlist (four starts), 280 after 496-pair events | bench and gatesim, r11, `runs/latency.rst` |
-| lane latency | fixed, at most 40 cycles | 38 for every pair: 54,350 on the RTL, 217,400 on each netlist | bench and gatesim, r11, `runs/latency.rst` |
-| cells | about 50,000, ceiling 100,000 planned | 108,841 after synthesis (`LANES` = 1), 115,282 placed | r12, `baef4b1` |
-| utilization | 54% at RTL freeze | 59.47% routed, with the register clones (+3.54 points). r15: **59.57%**, 0.03 points over the floorplan check's 57.54 +- 2 | r12, `baef4b1`; r15, `9a94dfd` |
-| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r12 |
-| SLVT share | at most 25% of cells | 1.2% routed | r12, `baef4b1` |
-| flop fanout | at most 32 sinks, routed | 27, counted through buffers, at `u_lane/side_s21` (r08 before the clones: 295) | r12; r11 in `runs/cloned_registers.rst` |
-| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r12 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 in control (r11: 24 of 30, 19 of 20) | r12 |
-| power | -- | 80.1 mW at TT on the workload run (SRAMs from stated figures) | r12, `baef4b1` |
-| IR drop | 3% per rail | 0.95% worst (VSS), 0.79% VDD | r12, `baef4b1` |
-| DRC, LVS | clean | clean (sign-off drc on 80 of 400 windows, lvs by tracing) | r12, `baef4b1` |
-| RTL against final netlist | proved or simulated equal | 19,628 of 19,628 registers and 459 of 459 macro inputs proved | r12, `baef4b1` |
+| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +0.05 ps (+184 at TT, +265 at FF), extracted, sign-off | r16, `7f0ff6a` |
+| hold, 8 ps uncertainty | met at every corner | +25.8 ps at SS, +13.8 at TT, +2.9 at FF | r16, `7f0ff6a` |
+| clock-tree slew, every pin | at most 60 ps at every corner and mode | 51.1 ps at SS, 45.7 at TT, 44.9 at FF, in `func` and `shift` (inner pins 45.7 ps at SS) | r16, `7f0ff6a` |
+| port registers from the mean clock arrival | 44.6 ps | 30.5 ps (sign-off), 13.3 ps (own check, scan ports aside) | r16, `7f0ff6a` |
+| event interval | one event every 504 cycles | 504 | sign-off bench, r16 |
+| trigger latency | fixed, at most 1,000 cycles | 960 for every word: 249 words on the RTL, 996 on each r16 netlist (four starts), 280 after 496-pair events | bench and gatesim, r16, `runs/latency.rst` |
+| lane latency | fixed, at most 40 cycles | 38 for every pair: 60,207 on the RTL, 240,828 on each r16 netlist | bench and gatesim, r16, `runs/latency.rst` |
+| cells | about 50,000, ceiling 100,000 planned | 109,427 after synthesis (`LANES` = 1), 113,695 placed | r16, `7f0ff6a` |
+| utilization | 54% at RTL freeze | 59.16% routed, with the register clones (+3.54 points), against the floorplan check's 57.54 +- 2 | r16, `7f0ff6a` |
+| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r16 |
+| SLVT share | at most 25% of cells | 1.1% routed | r16, `7f0ff6a` |
+| flop fanout | at most 32 sinks, routed | **missed**: 39 at `u_axil_regs/state[3]`, four flops over 32 (r12: 27) | r16, `7f0ff6a` |
+| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r16 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 in control | r16 |
+| power | -- | 78.6 mW at TT on the workload run (SRAMs from stated figures) | r16, `7f0ff6a` |
+| IR drop | 3% per rail | 1.09% worst | r16, `7f0ff6a` |
+| DRC, LVS | clean | clean (sign-off drc and lvs by tracing) | r16, `7f0ff6a` |
+| RTL against final netlist | proved or simulated equal | equiv and rtl checks passed | r16, `7f0ff6a` |
 
-The table gives release 1.1's figures (r12) except where r13 is named. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates. The r12 figures are from its sign-off run, recorded in `runs/signoff.csv` (`runs/r12_enable_checks.rst`). The latency counts are r11's gate-level runs (`runs/latency.rst`); r12's gatesim passed the same runs on the same netlists.
+The figures are sign-off's on r16's final layout (`--release` run, `runs/r16_clean_run.rst`) and its own checks. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ![r11 placement by unit](runs/r11_units.png)
 
@@ -74,11 +70,11 @@ The SRAM access checks themselves are part of the bench: the overwrite models in
 
 ## Hand-off
 
-`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on five broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r12 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes and digests is in the integration notes. The check's reading of the clock-path limit was tried on hand-made SDCs only. On r15's build, which is not signed off, the check passed and its demonstration failed on all five broken copies, the fifth (an SDC without the limit) among them, its first run on a full hand-off (`runs/r15_eco_rounds.rst`).
+`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on five broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r12 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes and digests is in the integration notes. The check's reading of the clock-path limit was tried on hand-made SDCs only. On r15's build, which is not signed off, the check passed and its demonstration failed on all five broken copies, the fifth (an SDC without the limit) among them, its first run on a full hand-off (`runs/r15_eco_rounds.rst`). On r16's build, which is not signed off, `make handoff` (6.4 minutes) and `make handoff-check` (4.9 minutes, with r16's sign-off report) passed (`runs/r16_clean_run.rst`).
 
 ## Release
 
-Release 1.2 is not made: r13 missed the clock-tree slew limit at SS, r14 stopped in its ECO, and r15 met the limit but failed sign-off's routing check and the floorplan check (see Status).
+Release 1.2 is not made. r16, the clean run of the current flow with the port mend, failed the flop fanout check (see Status). `signoff run signoff/dvf.toml --release` ran once on its build, beside `make signoff` and so before that run had written its record, and gave `SIGNOFF FAIL dvf (not signed off): 28 passed; failed: record`, on one figure alone: 2,930 excepted endpoints against the 2,934 that r11 and r12 recorded. Release 1.1 stays the release to use.
 
 Release 1.1 is commit `baef4b1`, the signed-off release. It builds from its own commit in a fresh clone with an empty build folder, with the tools below:
 
