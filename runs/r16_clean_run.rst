@@ -81,6 +81,38 @@ unit                       endpoints  worst loss (ps)  mean loss (ps)
 ``u_sorter``               310        -13.94           -30.44
 =========================  =========  ===============  =============
 
+Clock report
+------------
+
+``make check-clock-report`` on the final layout and its SPEF (own check), per corner:
+
+.. code-block:: text
+
+    func
+    clock     scene     regs  mean_ps  skew_ps port_regs port_skew worst_off  limit
+    axil_clk  ss       201    358.0     25.1      195     25.0     13.7   89.1
+    axil_clk  ff       201    221.2     24.2      195     24.2     13.3   89.1
+    clk       ss     19317    367.9     86.2      176     13.3     12.3   44.5
+    clk       ff     19317    234.5     55.6      176     12.1     11.9   44.5
+    Clock network in func: 2342 buffers, 126 clock gates, 0 dummy loads, 0 other cells, 19525 sink pins
+    corner   pins  worst_ps     over sink_pins  sink_ps inner_ps  worst pin
+    ss     24461      51.1        0     19525     51.1     45.7  u_back_end/u_clusterer/g_entry[10].y[1]$_DFF_P_/CLK
+    tt     24461      45.7        0     19525     45.7     42.7  u_back_end/u_clusterer/g_entry[15].r[8]$_DFF_P_/CLK
+    ff     24461      44.9        0     19525     44.9     43.1  u_back_end/u_clusterer/g_entry[15].r[8]$_DFF_P_/CLK
+
+    shift
+    clock     scene     regs  mean_ps  skew_ps port_regs port_skew worst_off  limit
+    axil_clk  ss       110    365.4     12.6      102     11.8      6.3  200.0
+    axil_clk  ff       110    228.6     11.6      102     10.7      5.7  200.0
+    clk       ss     11670    367.8     39.7      176     13.3     12.4  200.0
+    clk       ff     11670    234.6     33.9      176     12.1     11.8  200.0
+    corner   pins  worst_ps     over sink_pins  sink_ps inner_ps  worst pin
+    ss     24461      51.1        0     19525     51.1     45.7  u_back_end/u_clusterer/g_entry[10].y[1]$_DFF_P_/CLK
+    tt     24461      45.7        0     19525     45.7     42.7  u_back_end/u_clusterer/g_entry[15].r[8]$_DFF_P_/CLK
+    ff     24461      44.9        0     19525     44.9     43.1  u_back_end/u_clusterer/g_entry[15].r[8]$_DFF_P_/CLK
+
+The register spread for ``clk`` at SS is 86.2 ps, against 78.2 ps on the trial r15d and 74.2 ps on r13. It passes, and we have not traced the 8 ps rise over the trial.
+
 Own checks
 ----------
 
