@@ -73,7 +73,7 @@ Every legalization from placement on keeps one free site on each side of a cell 
 
 Global routing, its repair, antennas and fill form the ``groute`` stage, whose database holds the guides. The ``route`` stage runs only the detailed router, so a detailed route that is stopped or changed restarts without repeating the half hour before it.
 
-The global route stage repairs with margins taken from the routed layouts, so that the routed design passes the ECO's first test unchanged. ``repair_design`` works 26% under the slew limits. Detailed routing took a scan flop's QN net on r14 to 1.143 times its global-route slew (301.8 to 344.9 ps against 320), and scan-enable pins in the lane on r15s to 1.344 times (231.1 to 310.7 ps), so a pin must read 320 / 1.344 = 238 ps here. With the earlier 12.5% r15s left five anchor FIFO SE pins 0.06 to 0.31 ps over 320 ps. Setup is repaired 20 ps over the SDC in both setup repairs, and the second runs whenever setup is under that margin. ``make slack-loss`` lists every endpoint within 30 ps of critical at SS with its slack on the stage's estimates and on the route stage's extraction. Most endpoints gain 27 to 29 ps at the median, but the enumerator's ``anchor_select`` and ``anchor_onehot`` registers, fed from the register file through 13 to 16 cells, lose: up to 6.84 ps on r15, 15.25 ps on r15t and 19.07 ps on r15s. On r15t's worst endpoint 7.6 ps of the loss is clock, because its capture branch on the 11-level register tree sped up by 27.1 ps once extracted and its launch branch behind the register file's clock gate by 19.5 ps. The margin is the largest loss rounded up. On a6's tree 16 ps took 1,176 resizes instead of 512 (216 upsizes instead of 82, the rest threshold-voltage swaps), 13 buffers instead of 6 and 10 more hold buffers, 5.0 um2 in all, and the routed layout read +5.23 ps. With 20 ps and the dummy loads removed (r15d), the enumerator lost up to 19.19 ps, the routed layout read +7.91 ps and the ECO passed it unchanged (``runs/r15_setup_margin.rst``).
+The global route stage repairs with margins taken from the routed layouts, so that the routed design passes the ECO's first test unchanged. ``repair_design`` works 26% under the slew limits. Detailed routing took a scan flop's QN net on r14 to 1.143 times its global-route slew (301.8 to 344.9 ps against 320), and scan-enable pins in the lane on r15s to 1.344 times (231.1 to 310.7 ps), so a pin must read 320 / 1.344 = 238 ps here. With the earlier 12.5% r15s left five anchor FIFO SE pins 0.06 to 0.31 ps over 320 ps. Setup is repaired 20 ps over the SDC in both setup repairs, and the second runs whenever setup is under that margin. ``make slack-loss`` lists every endpoint within 30 ps of critical at SS with its slack on the stage's estimates and on the route stage's extraction. Most endpoints gain 27 to 29 ps at the median, but the enumerator's ``anchor_select`` and ``anchor_onehot`` registers, fed from the register file through 13 to 16 cells, lose: up to 6.84 ps on r15, 15.25 ps on r15t and 19.07 ps on r15s. On r15t's worst endpoint 7.6 ps of the loss is clock, because its capture branch on the 11-level register tree sped up by 27.1 ps once extracted and its launch branch behind the register file's clock gate by 19.5 ps. The margin is the largest loss rounded up. On a6's tree 16 ps took 1,176 resizes instead of 512 (216 upsizes instead of 82, the rest threshold-voltage swaps), 13 buffers instead of 6 and 10 more hold buffers, 5.0 um2 in all, and the routed layout read +5.23 ps. With 20 ps and the dummy loads removed (r15d), the enumerator lost up to 19.19 ps, the routed layout read +7.91 ps and the ECO passed it unchanged (``runs/r15_setup_margin.rst``). On r16's netlist, after the port mend, the enumerator's ``partner_select`` registers lost up to 25.20 ps and 14 endpoints lost more than 20 ps. The routed layout read +0.06 ps only because the worst of them had been left 3.9 ps over the margin, and the ECO then edited for 21 hold misses of under 1 ps (``runs/r16_clean_run.rst``). The margin therefore does not cover a new netlist by itself, and the next clean run must be read with ``make slack-loss`` again.
 
 On the hierarchical netlist at 54% (r05) global routing found no overflow, with M2 at 47% and M3 at 42% of their reduced capacity and M5 to M7 nearly empty. With eight threads the detailed router's passes took 51, 68 and 42 minutes at up to 39 GB and left 27,837, 3,699 and 2,222 markers, most of them M2 end-of-line keep-out and M2 and M3 spacing. Detailed routing then needs two to three hours, which is why the layer reservations are judged again at global route (r07). With the reservations of r07 the r06 netlist routed in five passes (24,556, 2,709, 1,470, 23 and 0 markers; 43, 58, 32, 18 and 5 minutes; 39 GB at the peak), r08.
 
