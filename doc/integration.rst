@@ -259,7 +259,7 @@ No TT views are handed off, although sign-off also times TT.
 Known limits and open items
 ---------------------------
 
-- The specification now holds every pin of the clock network to 60 ps at every corner. Release 1.1's tree (r12) has 20 buffer inputs over it at SS, the worst at 87.3 ps (83.8 ps at TT, 85.0 ps at FF), while its register clock pins stay within 59.1 ps at SS and 55.7 ps at TT. Its hand-off SDCs carry no clock-path limit. r16, the clean run of the current flow with the port mend (commit ``7f0ff6a``), meets the limit in both modes (51.1 ps at SS, 45.7 ps at TT, 44.9 ps at FF) and sign-off passed every group on it, with setup +0.05 ps at SS and hold +2.9 ps at FF. Its flop fanout check failed on four flops over 32 sinks (39 at worst), so no release carries the new tree yet, and release 1.1 stays the release to use. Commit ``6b71df6`` clones those flops and has not been laid out.
+- The specification now holds every pin of the clock network to 60 ps at every corner. Release 1.1's tree (r12) has 20 buffer inputs over it at SS, the worst at 87.3 ps (83.8 ps at TT, 85.0 ps at FF), while its register clock pins stay within 59.1 ps at SS and 55.7 ps at TT. Its hand-off SDCs carry no clock-path limit. r16, the clean run of the current flow with the port mend (commit ``7f0ff6a``), meets the limit in both modes (51.1 ps at SS, 45.7 ps at TT, 44.9 ps at FF) and sign-off passed every group on it, with setup +0.05 ps at SS and hold +2.9 ps at FF. Its flop fanout check failed on four flops over 32 sinks (39 at worst), so no release carries the new tree yet, and release 1.1 stays the release to use. Commit ``51e58a8`` clones those flops and has not been laid out.
 - Release 1.1's AXI4-Lite port drops ``bvalid`` and ``rvalid`` during ``rst_n`` alone before their handshake, and, with no older trigger word pending, reports ``STATUS.drained`` and takes a tree access in one cycle between the ``tlast`` of a stopped engine's last event and its word. Both are mended from commit ``7f0ff6a`` on (interface specification, AXI4-Lite and Tree memory), and no release carries the mend yet.
 - A later functional or timing ECO on this block should be planned with a full detailed route. The ECO stage routes only the nets that it touched, in rounds, with every other net held. On r15 its 24 nets ended clean in three rounds and passed sign-off's routing check. On the routed trial r15t its 46 nets did not, because the router does not check corner spacing and end-of-line rules against held wiring in the crowded enumerator and register file rows, and the whole-die router (up to 150 minutes at about 40 GB) had to take over.
 - Release 1.0 (r11) was the same layout without sign-off, because the mutants check was open. Release 1.1 (r12) is signed off. The check passed once the SRAM models judged every chip enable in the bench, which changed no stage input. The views are those of a design that meets timing, slew, IR drop, DRC and LVS as sign-off judges them.

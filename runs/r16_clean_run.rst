@@ -137,7 +137,7 @@ Every own check passed on the final layout but the flop fanout check:
 
 The clock report passed in ``shift`` too, with the same slews. The scan shift simulation, the four-state check and every failing demonstration behaved as they should.
 
-The four flops were within the limit on r12 (27 sinks at worst). ``state`` is the AXI4-Lite transfer state, which synthesis encodes one-hot: bit 3 is ``WRITE_READY`` and bit 5 ``TREE_ACCESS``, and ``tree_reply`` is the copy of ``TREE_ACCESS`` that loads the upper half of the read data. The port mend changed this module's logic, and its synthesized netlist gave these bits more gate loads. We have not traced which of the mend's terms moved them. ``handoff_open`` had two copies of 27 sinks each on r11, and the new mapping of ``dvf_cluster_select``, whose RTL did not change, gave one bit 33. Commit ``6b71df6`` gives ``tree_reply`` one copy for each byte of the read data, ``WRITE_READY`` two copies that load the tree write data by halves, and ``handoff_open`` four copies. Its synthesized netlist reads 27 sinks at worst. It has not been laid out.
+The four flops were within the limit on r12 (27 sinks at worst). ``state`` is the AXI4-Lite transfer state, which synthesis encodes one-hot: bit 3 is ``WRITE_READY`` and bit 5 ``TREE_ACCESS``, and ``tree_reply`` is the copy of ``TREE_ACCESS`` that loads the upper half of the read data. The port mend changed this module's logic, and its synthesized netlist gave these bits more gate loads. We have not traced which of the mend's terms moved them. ``handoff_open`` had two copies of 27 sinks each on r11, and the new mapping of ``dvf_cluster_select``, whose RTL did not change, gave one bit 33. Commit ``51e58a8`` gives ``tree_reply`` one copy for each byte of the read data, ``WRITE_READY`` two copies that load the tree write data by halves, and ``handoff_open`` four copies. Its synthesized netlist reads 27 sinks at worst. It has not been laid out.
 
 Against r12, r13 and r15
 ------------------------
@@ -193,7 +193,7 @@ file                     bytes        SHA-256, first 16
 Not run or not judged here
 --------------------------
 
-- The routed flop fanout of commit ``6b71df6``. Only its synthesized netlist was counted.
+- The routed flop fanout of commit ``51e58a8``. Only its synthesized netlist was counted.
 - The routed setup margin held by 0.05 ps. The 20 ps margin at global route was derived on r15's netlist, and the enumerator lost up to 25.2 ps here, so the margin no longer covers the loss on every endpoint. The margin was not changed.
 - The ECO's round-1 router reported one violation, which its own design rule check did not count (182 markers at tile edges set aside after centred checks). Sign-off's routing check passed on the final layout.
 - Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.

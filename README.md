@@ -8,7 +8,7 @@ The picture is the routed layout of run r16 (stages at commit `7f0ff6a`), drawn 
 
 ## Status
 
-Release 1.1 (commit `baef4b1`, run r12) is the signed-off release and stays the release to use. The specification has since held every pin of the clock network to 60 ps of slew, which r12's tree misses at 20 inner pins (87.3 ps at SS). r16 is the clean run of the current flow with the port mend of commit `7f0ff6a`. It meets that limit in both modes, and sign-off passed every group on it, but the project's flop fanout check found four flops over 32 sinks (39 at worst), so it is not signed off (`runs/r16_clean_run.rst`, `signoff/pending`). Commit `6b71df6` clones those registers (27 sinks at worst on its synthesized netlist) and has not been laid out.
+Release 1.1 (commit `baef4b1`, run r12) is the signed-off release and stays the release to use. The specification has since held every pin of the clock network to 60 ps of slew, which r12's tree misses at 20 inner pins (87.3 ps at SS). r16 is the clean run of the current flow with the port mend of commit `7f0ff6a`. It meets that limit in both modes, and sign-off passed every group on it, but the project's flop fanout check found four flops over 32 sinks (39 at worst), so it is not signed off (`runs/r16_clean_run.rst`, `signoff/pending`). Commit `51e58a8` clones those registers (27 sinks at worst on its synthesized netlist) and has not been laid out.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -39,7 +39,7 @@ The placed r11 database colored by unit (`make unit-image UNIT_ODB=build/flow/pl
 
 ## RTL freeze
 
-The RTL was frozen at commit `2663ac6`, and the die side derived from that netlist at 54% utilization is 191.16 um. The floorplan check fails on any other outline. Three RTL changes have been made since, each with its reason in its commit. Commit `2b80b69` clones the broadcast and high-fanout registers, because the fanout check counted through buffers found 417 flops over 32 sinks on r08, up to 295 (`runs/flop_fanout_r08.txt`, `runs/cloned_registers.rst`). It adds 3,238 flops and 1,237 um2, 3.54 points of utilization on the frozen outline, which the floorplan check lists. The bench, coverage and the four-state check pass on it. Commit `7f0ff6a` keeps `STATUS.drained` low between an event's `tlast` and the load of its release timer, and keeps `bvalid` and `rvalid` high through `rst_n` alone until their handshake. Its synthesis has 109,434 cells against 108,848 for the same flow at `51d48e3`: the two mended modules lost 24 cells, and `dvf_cluster_select` and `dvf_rsqrt`, whose RTL did not change, came out of the mapper 610 cells larger (+65.6 um2 in all). Commit `6b71df6` clones the port's `WRITE_READY` and `TREE_ACCESS` decodes and the cluster table's open bits, which r16 found over 32 sinks: 27 sinks at worst and +0.26 um2 on its synthesized netlist, not yet laid out. Synthesis keeps the enumerator's state and its probe copy in the RTL's binary code (commit `18efb20`), because a one-hot state beside a binary copy left the rtl check unable to pair them.
+The RTL was frozen at commit `2663ac6`, and the die side derived from that netlist at 54% utilization is 191.16 um. The floorplan check fails on any other outline. Three RTL changes have been made since, each with its reason in its commit. Commit `2b80b69` clones the broadcast and high-fanout registers, because the fanout check counted through buffers found 417 flops over 32 sinks on r08, up to 295 (`runs/flop_fanout_r08.txt`, `runs/cloned_registers.rst`). It adds 3,238 flops and 1,237 um2, 3.54 points of utilization on the frozen outline, which the floorplan check lists. The bench, coverage and the four-state check pass on it. Commit `7f0ff6a` keeps `STATUS.drained` low between an event's `tlast` and the load of its release timer, and keeps `bvalid` and `rvalid` high through `rst_n` alone until their handshake. Its synthesis has 109,434 cells against 108,848 for the same flow at `51d48e3`: the two mended modules lost 24 cells, and `dvf_cluster_select` and `dvf_rsqrt`, whose RTL did not change, came out of the mapper 610 cells larger (+65.6 um2 in all). Commit `51e58a8` clones the port's `WRITE_READY` and `TREE_ACCESS` decodes and the cluster table's open bits, which r16 found over 32 sinks: 27 sinks at worst and +0.26 um2 on its synthesized netlist, not yet laid out. Synthesis keeps the enumerator's state and its probe copy in the RTL's binary code (commit `18efb20`), because a one-hot state beside a binary copy left the rtl check unable to pair them.
 
 ## Test command
 
