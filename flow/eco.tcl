@@ -120,7 +120,32 @@ if {$balance_steps < 0} {
 upsize_clock_drivers $clock_slew_limit 4 none
 
 # A driver that is already the largest buffer is split, as in the tree stage.
-set split_drivers [split_clock_drivers $clock_slew_limit clkbuf_split_eco]
+set split_drivers [split_clock_drivers $clock_slew_limit clkbuf_split_eco 0 split_pairs]
+
+# Each copy puts a second buffer input on its parent net, which is extracted
+# only after the ECO's routes, so the parent's driver goes one size up now.
+# On r17 the ICGx1 in front of a split BUFx24 reached 65.6 ps at SS.
+set upsized_parents {}
+foreach copy_name [dict keys $split_pairs] {
+  set parent_net [get_nets -of_objects [get_pins $copy_name/A]]
+  set parent_pin [get_pins -quiet -of_objects $parent_net -filter "direction==output"]
+  if {![llength $parent_pin]} {
+    puts "Clock slew: the parent of $copy_name is driven by a port"
+    continue
+  }
+  set parent [get_cells -of_objects $parent_pin]
+  set parent_name [get_full_name $parent]
+  if {[dict exists $upsized_parents $parent_name]} continue
+  set master [get_property $parent ref_name]
+  if {![regexp {^(.*)(_ASAP7_75t_(L|R|SL))$} $master -> base flavour] || ![dict exists $::clock_upsize $base]} {
+    puts "Clock slew: parent $parent_name of $copy_name ($master) has no larger size here"
+    continue
+  }
+  set larger [dict get $::clock_upsize $base]$flavour
+  replace_cell $parent $larger
+  dict set upsized_parents $parent_name 1
+  puts "Clock slew: parent $parent_name of $copy_name from $master to $larger"
+}
 
 if {$electrical_before > 0} {
   repair_design
