@@ -54,7 +54,7 @@ The tree builder hangs inverters that drive nothing (``clkload``) on light leaf 
 
 The SDCs hold every pin of the clock network to 60 ps of slew at every corner (specification, Clock tree). The tree builder gives each clock gate a shallow tree of its own, and the registers of a gated group can lie far apart, because the register clones of a broadcast group sit near their loads. The four branch buffers of one anchor FIFO entry's ``entry_clk`` each drove registers spread over about 50 x 95 um, and the sorter's ``handoff_clk`` branch drove six leaf buffers up to 117 um away. Earlier runs repaired only the register and SRAM pins, with a buffer beside each slow group, which left the long wire in front of those buffers: on r12 20 buffer inputs inside the tree read over 60 ps at SS, the worst 87.3 ps, while every register pin stayed under 59.1 ps.
 
-The tree stage now aims at 46 ps at SS at the inputs of buffers and gates and 50 ps at the registers, on placement estimates (specification, Clock tree, gives the margins). The driver of each net with a slow pin is upsized one size at a time (BUFx12 to BUFx16f to BUFx24, ICGx1 up to ICGx5). A slow pin more than 25 um from its driver then moves to a buffer of the same tree, the same depth and the same clock gate or port that lies at most half as far away, where there is one, and each buffer takes at most one such pin. The move keeps the number of buffers from root to register that the tree builder balanced, where a repeater would add one to that branch. A net inside the tree whose driver is already a BUFx24 is then split once: a copy of the driver on the same input takes the half of its loads that lies farther away. The copy is merged back unless both nets then meet their targets, because a copy stands on its driver's site and does nothing for a pin that is slow for its wire (on r15, 14 of 15 copies still needed a repeater). The pins that are still slow are grouped in squares of 15 um, and each group gets a BUFx12 of its own. A group within 25 um of its driver gets it at its centre. A farther group is slow because of the wire to it, so its buffer is placed halfway along that wire. A repeater is never given another in front of it or behind it, since each level delays its registers by about 25 ps at SS and a stacked pair set r15's register spread. In a later round a repeater with a slow input moves halfway towards its driver, and one with slow loads halfway towards them (``runs/r15_tree_trials.rst``). We chose repeaters over the other two fixes. Keeping a gated group together in placement would undo the register clones, which are spread on purpose, and a clock gate cloned for each placed group would add gates that the equivalence and rtl checks must pair with the RTL's single gate, for the same wire that a repeater shortens. Two port nets needed the same treatment. The ``clk`` port drove 74 um of wire to the tree's first buffer, which read 68.8 ps at SS on global routes behind the SDC's input driver, so a BUFx12 now stands at the port. The first ``axil_clk`` balance buffer drives the 90 um of wire from the pin to that clock's tree, which read 60.7 ps at SS on global routes even behind a BUFx24, so after balancing the chain is repaired like the tree and that wire gets a repeater. The stage prints the worst slew at the sinks and over the whole tree after the tree, after the repair and after timing repair, with every pin still over the target, and the global route stage prints the same on wire parasitics. A second repair after timing repair stopped the timer with ``EST-0104`` on r09, so it is not done. The global route stage lists every pin over 54 ps inside the tree or 55 ps at a register. The ECO upsizes the driver of any tree pin over 58 ps at SS on the extracted layout, which leaves 2 ps for the final extraction, and splits a driver that is already the largest buffer, as the tree stage does. r13 had one main-tree net, a BUFx24 driving eight BUFx24, that read 49.5 ps on placement estimates, 55.7 ps on global routes and 61.4 ps once routed (``runs/r13_clock_tree_slew.rst``). The split in the tree stage was made for it.
+The tree stage now aims at 46 ps at SS at the inputs of buffers and gates and 50 ps at the registers, on placement estimates (specification, Clock tree, gives the margins). The driver of each net with a slow pin is upsized one size at a time (BUFx12 to BUFx16f to BUFx24, ICGx1 up to ICGx5). A slow pin more than 25 um from its driver then moves to a buffer of the same tree, the same depth and the same clock gate or port that lies at most half as far away, where there is one, and each buffer takes at most one such pin. The move keeps the number of buffers from root to register that the tree builder balanced, where a repeater would add one to that branch. A net inside the tree whose driver is already a BUFx24 is then split once: a copy of the driver on the same input takes the half of its loads that lies farther away. The copy is merged back unless both nets then meet their targets, because a copy stands on its driver's site and does nothing for a pin that is slow for its wire (on r15, 14 of 15 copies still needed a repeater). The pins that are still slow are grouped in squares of 15 um, and each group gets a BUFx12 of its own. A group within 25 um of its driver gets it at its centre. A farther group is slow because of the wire to it, so its buffer is placed halfway along that wire. A repeater is never given another in front of it or behind it, since each level delays its registers by about 25 ps at SS and a stacked pair set r15's register spread. In a later round a repeater with a slow input moves halfway towards its driver, and one with slow loads halfway towards them (``runs/r15_tree_trials.rst``). We chose repeaters over the other two fixes. Keeping a gated group together in placement would undo the register clones, which are spread on purpose, and a clock gate cloned for each placed group would add gates that the equivalence and rtl checks must pair with the RTL's single gate, for the same wire that a repeater shortens. Two port nets needed the same treatment. The ``clk`` port drove 74 um of wire to the tree's first buffer, which read 68.8 ps at SS on global routes behind the SDC's input driver, so a BUFx12 now stands at the port. The first ``axil_clk`` balance buffer drives the 90 um of wire from the pin to that clock's tree, which read 60.7 ps at SS on global routes even behind a BUFx24, so after balancing the chain is repaired like the tree and that wire gets a repeater. The stage prints the worst slew at the sinks and over the whole tree after the tree, after the repair and after timing repair, with every pin still over the target, and the global route stage prints the same on wire parasitics. A second repair after timing repair stopped the timer with ``EST-0104`` on r09, so it is not done. The global route stage lists every pin over 54 ps inside the tree or 55 ps at a register. The ECO upsizes the driver of any tree pin over 58 ps at SS on the extracted layout, which leaves 2 ps for the final extraction, and splits a driver that is already the largest buffer, as the tree stage does. The copy puts a second BUFx24 input on the parent net, which the ECO cannot measure before its routes are extracted, so the parent's driver goes one size up at the same time. On r17 the clusterer's head-clock gate, an ICGx1 in front of a split BUFx24, read 65.6 ps at SS after the ECO, and 35.1 ps as an ICGx2 on the same extracted nets (``runs/r17_clean_run.rst``). r13 had one main-tree net, a BUFx24 driving eight BUFx24, that read 49.5 ps on placement estimates, 55.7 ps on global routes and 61.4 ps once routed (``runs/r13_clock_tree_slew.rst``). The split in the tree stage was made for it.
 
 ``axil_clk`` is ``clk`` divided by two ahead of the block and is timed with it, but each clock gets a tree of its own. The ``axil_clk`` tree drives a few hundred registers and comes out far earlier (173 ps against 395 ps at SS on the first full netlist), so BUFx12 stages go in at its root until its mean arrival at SS is within half a stage (12 ps) of ``clk``'s. That took 11 stages there, and cut the worst hold miss before repair from 200 ps to 82 ps.
 
@@ -82,7 +82,7 @@ The route stage extracts the routed database after writing it (extraction change
 ECO
 ---
 
-The ECO stage reads the route SPEF for both corners. If setup and hold are met, no net breaks a slew or capacitance limit (neither the kit nor the SDC limits fanout), no pin of the clock network is over 58 ps at SS and ``axil_clk`` is within 25 ps (about one balance stage) of ``clk``, it passes the database on unchanged. Otherwise it removes the fill, trims the ``axil_clk`` balance chain, upsizes the drivers of clock nets with a slow pin, repairs the electrical limits (``repair_design``) when any is broken, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move.
+The ECO stage reads the route SPEF for both corners. If setup and hold are met, no net breaks a slew or capacitance limit (neither the kit nor the SDC limits fanout), no pin of the clock network is over 58 ps at SS and ``axil_clk`` is within 25 ps (about one balance stage) of ``clk``, it passes the database on unchanged. Otherwise it removes the fill, trims the ``axil_clk`` balance chain, upsizes the drivers of clock nets with a slow pin, splits a slow BUFx24 and upsizes its parent's driver, repairs the electrical limits (``repair_design``) when any is broken, repairs setup and hold, puts a delay cell (HB2xp67) in front of each hold endpoint that repair left, and legalizes with every unchanged cell locked, so only new and resized cells move.
 
 Only the nets whose pins, cells or places changed lose their wiring before the incremental global route, and only they are routed again (``flow/eco_route.tcl``). A plain detailed route on the routed block visits the whole die in every pass and moves neighbouring wires (55 minutes for the first pass at six threads on r08, 38 GB). So every other signal net is held: its wire is detached, its shapes are copied to special wiring that the router treats as fixed, and its guides and pin access points are set aside, and all of it is restored after the route. On the flow scripts' ``gcd`` example 16 touched nets routed in 11 s with every held wire unchanged.
 

@@ -77,6 +77,22 @@ On r11 the fanout check passed with every one of the 19,518 flops at 27 sinks or
 
 The state register's copy ``u_enumerator/state`` counts 6 flops on r11, against 7 on r10, because the state now keeps the RTL's binary code (commit ``18efb20``). The ``u_axil_regs/state[5]`` row takes the one-hot bit with 26 sinks as the recoded tree-access state, which follows from its loads and not from a proof.
 
+Copies added after r16
+----------------------
+
+r16's routed layout had four flops over 32 sinks after the port mend changed the mapping of ``dvf_axil_regs`` and ``dvf_cluster_select``. Commit ``51e58a8`` copies them. ``tree_reply`` gets one copy for each byte of the read data, ``WRITE_READY`` (``state[3]``) two copies that load the tree write data by halves, and each ``handoff_open`` bit four copies. The figures are the worst flop of each register on the routed layout, with the worst setup slack at SS at its output (r17e from ``make clone-table``):
+
+============================  ===================  =====  =========  =====  ==========
+register                      copies               r16    r16 slack  r17e   r17e slack
+                                                   sinks  (ps)       sinks  (ps)
+============================  ===================  =====  =========  =====  ==========
+``u_axil_regs/state[5]``      4 (``tree_reply``)   38     1302.9     19     1441.6
+``u_axil_regs/state[3]``      2 (``write_ready``)  39     730.4      5      768.7
+``u_clusterer/handoff_open``  4 a bit              33     137.2      19     89.4
+============================  ===================  =====  =========  =====  ==========
+
+On r16 ``tree_reply`` was one copy with 35 sinks beside ``state[5]`` with 38. On r17e the fanout check passed with every one of the 19,555 flops at 28 sinks or fewer, the worst being ``u_clusterer/handoff_count[89]`` (28).
+
 Cost
 ----
 

@@ -46,6 +46,26 @@ Trigger and lane give the shortest and the longest latency, which are equal in e
 
 The RTL with the cloned registers (commit ``2b80b69``) was run again through ``signoff run signoff/dvf.toml --only lock,design,bench,coverage,mutants`` at commit ``908cbc5``. Its bench passed 16 of 16 items, with 223 words and 54,350 pairs in all. The bench has since gained one event in the vertices run and the axil run's tree-access and held-response tests, which give the table above.
 
+Netlists of r17e
+----------------
+
+Sign-off's gatesim check of run r17e (stages to the routed database at ``d1d15c6``, the ECO and sign-off at ``6c61c7e``, the bench of the table above on the RTL of ``51e58a8``) ran every bench run on the synthesized netlist and on the final netlist, each from four starts (three random, all ones), and passed all 24 items. The ``LATENCY`` lines of the 48 logs of each netlist sum to:
+
+==================  =========  ==========
+figure              synthesis  final
+==================  =========  ==========
+runs                48         48
+words checked       996        996
+496-pair events     280        280
+breach words        20         20
+trigger latency     960        960
+pairs checked       240,828    240,828
+lane latency        38         38
+failed checks       0          0
+==================  =========  ==========
+
+Every run gave 960 cycles for every word and 38 for every pair. The gatesim logs of r17, which has the same synthesized netlist and a final netlist without the ECO's parent upsize, sum to the same figures.
+
 Netlists of r16
 ---------------
 

@@ -29,6 +29,8 @@ r15h  ``464c793``  clock tree     -174.0    -2.28     +8.1 (FF)   --        --  
 r15n  ``cc880d2``  global route   +14.8     0         +3.8 (FF)   0         --      --          ``r15_setup_margin.rst``
 r15d  ``d6737b3``  ECO            +7.9      0         +1.1 (FF)   0         0       --          ``r15_setup_margin.rst``
 r16   ``7f0ff6a``  GDS            +0.05     0         +2.9 (FF)   0         0       20,507      ``r16_clean_run.rst``
+r17   ``d1d15c6``  GDS            +13.6     0         +3.6 (FF)   0         0       20,503      ``r17_clean_run.rst``
+r17e  ``6c61c7e``  GDS            +13.6     0         +3.6 (FF)   0         0       20,504      ``r17_clean_run.rst``
 ====  ===========  =============  ========  ========  ==========  ========  ======  ==========  ==================================
 
 The RTL has been frozen at ``2663ac6`` since r04. r04 and r05 carry the r03 netlist. r06 is the first netlist with the register names kept, and it has reached the clock tree. r07 judged the global-route layer reservations on the r04 database. r08 is the first routed layout and GDS, of the r06 netlist; its figures are sign-off's on the extracted layout (hold is worst at SS there), and it has not been through the ECO.
@@ -52,3 +54,5 @@ r15t is the routed trial of the tree stage's sixth version (a6), from r15's scan
 r15s is r15t's tree database run again through global route with the 16 ps setup margin (``c35ffb6``), then the route stage and the ECO. Its slack and hold are the route stage's, and its DRC count is the ECO's round check. The ECO repaired five scan-enable pins 0.3 ps over their slew limit and ended clean after one round. r15h and r15n are trials of the tree stage on r15's scan-stitched database, stopped after the tree and after global route. Their figures are the stages' own. r15d removes the tree builder's dummy loads (tree stage at ``d359bc7``) and repairs with the 20 ps setup and 26% slew margins at global route (``d6737b3``). Its figures are the route stage's, and its ECO passed the routed design unchanged.
 
 r16 is ``make signoff`` from an empty build folder, its stages at ``7f0ff6a`` (the port mend) and its own checks and sign-off at ``27511c2``, which changes no stage input. Its figures are sign-off's on the final layout. Sign-off passed every group, and every own check passed but the flop fanout check, which found four flops over 32 sinks, so r16 is not signed off.
+
+r17 is ``make signoff`` from an empty build folder at ``d1d15c6``, whose RTL clones the four flops that r16 found over 32 sinks (``51e58a8``). Its figures are sign-off's on the final layout. Sign-off passed, and every own check passed but the clock report, which found the clusterer's head clock gate at 65.6 ps at SS after the ECO had split the buffer it drives. r17e is r17's build folder with the ECO, which now upsizes the parent driver of each split (``6c61c7e``), and every later stage run again. Its figures are sign-off's, and it passed sign-off and every own check.
