@@ -110,5 +110,5 @@ The plan was read against the requirements by working concrete cases through it.
    * - S8
      - medium
      - An inner buffer of the clock tree, at the end of a gated branch about 95 um long, reads 87 ps of slew at SS, and no SDC sets a clock-path limit, so neither the flow, sign-off nor the chip top sees it. Every register clock pin stays under 60 ps, so the register rule alone passes it
-     - The specification's Clock tree sets 60 ps at every pin of the clock network at every corner and in both modes, both SDCs and the hand-off SDCs carry it as ``set_max_transition -clock_path``, and the tree stage repairs every tree pin to it, with repeaters on long branches. It aims at 46 ps inside the tree and 50 ps at the registers, the margins that r13 showed, and splits a main-tree BUFx24 that is still slow
-     - ``check-clock-report`` in ``func`` and ``shift`` at SS, TT and FF, with its demonstration on a weak inner buffer; ``make handoff-check``; r13 missed it at SS (61.4 ps at two inner pins); r15 met it in both modes at every corner (52.4 ps at SS). r16, the clean run of the current tree with the dummy loads removed, met it in both modes at every corner (51.1 ps at SS, 45.7 ps at TT, 44.9 ps at FF), and sign-off passed every check on it, but the flop fanout check failed, so it is not signed off
+     - The specification's Clock tree sets 60 ps at every pin of the clock network at every corner and in both modes, both SDCs and the hand-off SDCs carry it as ``set_max_transition -clock_path``, and the tree stage repairs every tree pin to it, with repeaters on long branches. It aims at 46 ps inside the tree and 50 ps at the registers, the margins that r13 showed, and splits a main-tree BUFx24 that is still slow. The ECO does the same on the extracted layout and upsizes the driver in front of each split
+     - ``check-clock-report`` in ``func`` and ``shift`` at SS, TT and FF, with its demonstration on a weak inner buffer; ``make handoff-check``; r13 missed it at SS (61.4 ps at two inner pins); r15 met it in both modes at every corner (52.4 ps at SS). r16 met it in both modes at every corner (51.1 ps at SS). r17 missed it at one clock gate (65.6 ps at SS) after its ECO split the buffer behind the gate, and the ECO now upsizes a split buffer's parent driver. r17e, signed off, met it in both modes at every corner (54.0 ps at SS, 51.5 ps at TT and FF)

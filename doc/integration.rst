@@ -1,7 +1,7 @@
 Chocorua-DVF chip-top integration
 =================================
 
-Chocorua-DVF reaches the correlator top as a hard macro (cell ``dvf``) of 191.16 x 191.16 um on ASAP7, with its seven SRAM macros inside. Every figure comes from run r12, the routed layout of commit ``baef4b1`` built from an empty build folder, and from that layout's full sign-off run, unless another run is named. Release 1.1 was signed off: that run gave SIGNOFF PASS. Its layout is that of r11, whose databases and netlist it repeats byte for byte. It does not meet the clock-tree slew limit that the specification has added since (see Clocks and Known limits).
+Chocorua-DVF reaches the correlator top as a hard macro (cell ``dvf``) of 191.16 x 191.16 um on ASAP7, with its seven SRAM macros inside. The figures of the supply, clock and hand-off sections come from run r17e, the routed layout of release 1.2, and from that layout's full sign-off run, which gave SIGNOFF PASS with every own check passed. Other figures come from run r12 (release 1.1) where that run is named. Release 1.2 meets the clock-tree slew limit of the specification and carries the port mend and the register copies made since release 1.1 (see Known limits).
 
 Outline and pins
 ----------------
@@ -43,37 +43,37 @@ The supply pins are the M9 straps, 1.6 um wide and running from y 2.151 to 189.0
 
 The top joins the grid at these pins. The abstract obstructs all of M8 and M9 over the block, so the top's wiring there can only land on the pin shapes, either as straps laid on them or through V9 from Pad-layer straps above.
 
-Sign-off's static IR drop on r12 was 0.79% on VDD (5.5 mV) and 0.95% on VSS (6.65 mV) at the workload's power at TT, with the nine M9 pin shapes of each net as ideal sources. The budget is 3% per rail, so at 0.7 V the top's grid may lose up to 2.21% (15.5 mV) on VDD and 2.05% (14.35 mV) on VSS before our pins. A top that feeds the straps at only a few points adds drop along them, and that drop counts against the top's share.
+Sign-off's static IR drop on r17e was 0.79% on VDD (5.56 mV) and 0.88% on VSS (6.15 mV) at the workload's power at TT, with the nine M9 pin shapes of each net as ideal sources. The budget is 3% per rail, so at 0.7 V the top's grid may lose up to 2.21% (15.4 mV) on VDD and 2.12% (14.8 mV) on VSS before our pins. A top that feeds the straps at only a few points adds drop along them, and that drop counts against the top's share.
 
-The workload run gave 80.1 mW at TT, about 114 mA at 0.7 V. Of that, 56.9 mW is internal, 15.2 mW switching and 1.0 mW leakage, the clock network takes 18.1 mW and the SRAMs 29.1 mW. The SRAMs' share rests on their stated figures, so the power is an estimate.
+The workload run gave 78.8 mW at TT on r17e, about 113 mA at 0.7 V. On r12 it gave 80.1 mW, of which 56.9 mW is internal, 15.2 mW switching and 1.0 mW leakage, the clock network takes 18.1 mW and the SRAMs 29.1 mW. The SRAMs' share rests on their stated figures, so the power is an estimate.
 
 Clocks
 ------
 
 ``clk`` runs at 891 ps (1.122 GHz). ``axil_clk`` is ``clk`` divided by two at the top, 1,782 ps, and its rising edges must fall on every second rising edge of ``clk`` at our pins. The two are timed together, with no synchronizer between them, and both SDC clocks start with a rising edge at 0 on their ports.
 
-Skew between the two clock pins shifts every register path between the clocks. The hand-off check reads these worst slacks on the register paths between the clocks in ``func`` (r12, ps):
+Skew between the two clock pins shifts every register path between the clocks. The hand-off check reads these worst slacks on the register paths between the clocks in ``func`` (r17e, ps):
 
 ======  ==============================  ==============================
 corner  ``clk`` to ``axil_clk``         ``axil_clk`` to ``clk``
         setup / hold                    setup / hold
 ======  ==============================  ==============================
-SS      145.6 / 100.8                   119.3 / 83.7
-FF      381.5 / 33.8                    443.8 / 21.6
+SS      185.3 / 83.7                    64.6 / 100.3
+FF      382.6 / 34.3                    418.4 / 16.9
 ======  ==============================  ==============================
 
-So ``axil_clk`` may reach its pin at most 33.8 ps after ``clk`` reaches its own, and at most 21.6 ps before, both bound by hold at FF. These slacks already include the block's 8 ps hold and 27 ps setup uncertainty, and leave nothing for the top's own margin.
+So ``axil_clk`` may reach its pin at most 34.3 ps after ``clk`` reaches its own, and at most 16.9 ps before, both bound by hold at FF. These slacks already include the block's 8 ps hold and 27 ps setup uncertainty, and leave nothing for the top's own margin.
 
 The Liberty views carry the block's clock-tree latency as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, with the SDC's 5% derates (rising edge, ps):
 
 ============  ========  ========  ========  ========
 clock         SS min    SS max    FF min    FF max
 ============  ========  ========  ========  ========
-``clk``       298.4     401.5     191.7     264.5
-``axil_clk``  339.1     364.6     209.9     235.7
+``clk``       283.5     414.5     192.4     270.3
+``axil_clk``  336.3     376.1     205.7     238.8
 ============  ========  ========  ========  ========
 
-Sign-off measured the mean arrival at the registers as 359 ps (SS) and 227 ps (FF) for ``clk``, and 359 ps and 225 ps for ``axil_clk``. The top's tree must take our clock pins as sinks with this insertion delay, so that top registers on our ports are clocked with ours.
+Sign-off measured the mean arrival at the registers as 362 ps (SS) and 235 ps (FF) for ``clk``, and 363 ps and 225 ps for ``axil_clk``. The top's tree must take our clock pins as sinks with this insertion delay, so that top registers on our ports are clocked with ours.
 
 The specification now holds every pin of the block's clock network to 60 ps of slew at every corner and in both modes (specification, Clock tree). Hand-off SDCs written from the current commit carry it as ``set_max_transition -clock_path 60.000`` on ``clk`` and on ``axil_clk``, and ``make handoff-check`` reads both lines back. Release 1.1's SDCs do not. Plain OpenSTA reports no check against a clock-path limit, so the top's timer may not judge it either, and the block's clock report measures it instead (worst pin, ps):
 
@@ -85,6 +85,7 @@ r13                    61.4     57.4     57.4     56.6
 r14, before its ECO    52.4     47.0     45.3     52.4
 r15                    52.4     47.0     45.3     52.4
 r16                    51.1     45.7     44.9     51.1
+r17e (release 1.2)     54.0     51.5     51.5     53.8
 =====================  =======  =======  =======  ==================
 
 The limit holds at our clock pins too, so a top that builds on a release with the new tree must deliver ``clk`` and ``axil_clk`` with at most 60 ps of slew at every corner. In r13 each clock pin drives one buffer input a few microns inside the edge.
@@ -166,26 +167,47 @@ FF       0.77 V, 0 C     ``dvf_ff.lib``   ``dvf_ff.spef``  ``dvf_func_ff.sdc``, 
 Hand-off files
 --------------
 
-``make handoff`` writes the files into ``handoff`` in the build folder, and its work files and logs into ``handoff_work``. On r12 it took 5.2 minutes at eight threads, beside the release run of sign-off, most of it in the four SDC sessions (about 1.2 minutes and 2.2 GB each). ``make handoff-check`` then took 4.7 minutes.
+``make handoff`` writes the files into ``handoff`` in the build folder, and its work files and logs into ``handoff_work``. On r12 it took 5.2 minutes at eight threads, beside the release run of sign-off, most of it in the four SDC sessions (about 1.2 minutes and 2.2 GB each). ``make handoff-check`` then took 4.7 minutes. The sizes below are those of r17e, release 1.2.
 
 =============================  ==========================================================  ==================================================  ===========
-file                           contents                                                    made by                                             bytes (r12)
+file                           contents                                                    made by                                             bytes (r17e)
 =============================  ==========================================================  ==================================================  ===========
-``dvf.gds``                    layout, SRAM cells empty                                    copy of the finish stage's GDS                      167,012,208
+``dvf.gds``                    layout, SRAM cells empty                                    copy of the finish stage's GDS                      166,630,220
 ``dvf.lef``                    abstract, keep-out open                                     views stage, then ``flow/handoff_lef.py``           49,086
-``dvf_ss.lib``                 timing model at SS                                          views stage, then ``flow/handoff_liberty.py``       212,988
-``dvf_ff.lib``                 timing model at FF                                          views stage, then ``flow/handoff_liberty.py``       212,531
-``dvf.v``                      netlist, no fill, decap or tap cells (115,282 instances)    copy of the finish stage's netlist                  27,287,032
-``dvf_pg.v``                   netlist with supply pins and every instance (302,665)       ``flow/handoff_odb.tcl``                            42,893,939
-``dvf_ss.spef``                parasitics                                                  copy of the finish stage's SPEF                     165,538,045
-``dvf_ff.spef``                parasitics, the same extraction                             copy of the finish stage's SPEF                     165,538,045
-``dvf_func_ss.sdc``            ``func`` constraints at SS                                  ``flow/handoff_sdc.tcl``                            139,166
-``dvf_func_ff.sdc``            ``func`` constraints at FF                                  ``flow/handoff_sdc.tcl``                            136,784
-``dvf_shift_ss.sdc``           ``shift`` constraints at SS                                 ``flow/handoff_sdc.tcl``                            139,788
-``dvf_shift_ff.sdc``           ``shift`` constraints at FF                                 ``flow/handoff_sdc.tcl``                            137,400
-``dvf_scan_chains.tsv``        chain order                                                 copy of the scan stitch stage's list                1,192,554
+``dvf_ss.lib``                 timing model at SS                                          views stage, then ``flow/handoff_liberty.py``       212,981
+``dvf_ff.lib``                 timing model at FF                                          views stage, then ``flow/handoff_liberty.py``       212,536
+``dvf.v``                      netlist, no fill, decap or tap cells (113,632 instances)    copy of the finish stage's netlist                  27,231,750
+``dvf_pg.v``                   netlist with supply pins and every instance (300,233)       ``flow/handoff_odb.tcl``                            42,742,994
+``dvf_ss.spef``                parasitics                                                  copy of the finish stage's SPEF                     164,619,970
+``dvf_ff.spef``                parasitics, the same extraction                             copy of the finish stage's SPEF                     164,619,970
+``dvf_func_ss.sdc``            ``func`` constraints at SS                                  ``flow/handoff_sdc.tcl``                            131,759
+``dvf_func_ff.sdc``            ``func`` constraints at FF                                  ``flow/handoff_sdc.tcl``                            132,121
+``dvf_shift_ss.sdc``           ``shift`` constraints at SS                                 ``flow/handoff_sdc.tcl``                            132,343
+``dvf_shift_ff.sdc``           ``shift`` constraints at FF                                 ``flow/handoff_sdc.tcl``                            132,707
+``dvf_scan_chains.tsv``        chain order                                                 copy of the scan stitch stage's list                1,194,789
 ``SHA256SUMS``                 a digest of every file above                                ``make handoff``                                    1,021
 =============================  ==========================================================  ==================================================  ===========
+
+The files of release 1.2, as ``SHA256SUMS`` and ``sha256sum`` give them on r17e:
+
+=======================  ================================================================
+file                     SHA-256
+=======================  ================================================================
+``dvf.gds``              ``3e044056fbcfa9c58c7c1d1e4d453ae9157f76a2d8c3b1a1adfd2c2428304f6f``
+``dvf.lef``              ``1589f3ac38926d17528716b1d66945013778444f555c0b1302840862d9c848aa``
+``dvf_ss.lib``           ``297f14f13e90a190de56dd6bdcac61bb9f65f1b0d8fcc60048353d94c9b453c0``
+``dvf_ff.lib``           ``6ce3c543ff1f65af4314c49e70e6338f0b6d0eae20e8723758c4b30f3be2fa13``
+``dvf.v``                ``95e472e3cc3b54fbdd03b1e1a10d2d0423ada41ec936a5ad46688a1cbe8dbb56``
+``dvf_pg.v``             ``5ac2bc7313993075e0854de696bfcf42af7806086f61e1090116bd17cdc0cbed``
+``dvf_ss.spef``          ``1b500c1e99384372198d1c2dfa24da9f272e1b7f00897ac9bd259b3fb7c34e7e``
+``dvf_ff.spef``          ``1b500c1e99384372198d1c2dfa24da9f272e1b7f00897ac9bd259b3fb7c34e7e``
+``dvf_func_ss.sdc``      ``6ed306028005fd20e06f3640a277b20b6819fd2b512adb385a0562e2404909ae``
+``dvf_func_ff.sdc``      ``055bac4ef21c34b1d93b8e10745286d55ae498d5c7136104fffa068b3ff50d30``
+``dvf_shift_ss.sdc``     ``9b3a30a8c0b214c43f2317455f5eba4d9cf34c4511158a79015c613489ad38c9``
+``dvf_shift_ff.sdc``     ``a0845c55e49c7c06982f06c7c6018fbf177ebb1672e40fa610807fc8e8ed2d67``
+``dvf_scan_chains.tsv``  ``e74c844e5e01811fec43b26fe2ce74b96cd0b39a969645fc7af336834dd25e3a``
+``SHA256SUMS``           ``0c840210e696b051f15396e46036bfbd6e5f662f4fb307bf442a758c42dc8ea3``
+=======================  ================================================================
 
 The files of release 1.1, as ``SHA256SUMS`` and ``sha256sum`` give them on r12. The sizes are those of r11, and the GDS and SPEF digests differ from r11's only through the dates that the writers put in them.
 
@@ -208,7 +230,7 @@ file                     SHA-256
 ``SHA256SUMS``           ``bb8ec68f6baf7562127b17a043818a6a8e39cb0ae00dc64c860264a83ec2d090``
 =======================  ================================================================
 
-``dvf.v`` is the finish stage's netlist of the database whose layout sign-off's lvs traced, and sign-off's own export of that database (r12) is identical to it byte for byte. It serves simulation and a top's netlist. ``dvf_pg.v`` adds the supply pins and the 187,383 fill, decap and tap cells that the GDS holds, for LVS at the top. Every file that the hand-off writes itself begins with a comment that names its generator, and only the generators are kept in the repository.
+``dvf.v`` is the finish stage's netlist of the database whose layout sign-off's lvs traced, and sign-off's own export of that database (r12) is identical to it byte for byte. It serves simulation and a top's netlist. ``dvf_pg.v`` adds the supply pins and the fill, decap and tap cells that the GDS holds (186,601 on r17e), for LVS at the top. Every file that the hand-off writes itself begins with a comment that names its generator, and only the generators are kept in the repository.
 
 Checks on the views
 -------------------
@@ -219,7 +241,7 @@ Checks on the views
 - in a plain OpenROAD session with the kit's technology LEF, ``dvf.lef`` and both Liberty views (one corner each), the LEF pins and the Liberty pins and buses equal ``dvf.v``'s ports in name, direction and bus range, ``VDD`` and ``VSS`` match ``dvf_pg.v``, every pin sits on the edge and layer of the pins table, the keep-out is open and free of pins, and a wrapper that instantiates ``dvf`` links with all 294 port bits,
 - for each mode and corner, plain ``sta`` reads the kit's Liberty of that corner (with the run-time SEQ copy), ``dvf.v``, the SPEF and the SDC. Any warning or error fails, apart from ``check_setup``'s note that the two resets have no input delay. Every driver with a load must have parasitics, and the worst setup and hold slack must be those of the session that wrote the SDC, within 0.5 ps.
 
-On r12 every part passed, with the sign-off report of the r12 run. Plain OpenSTA read the same worst slack as sign-off:
+On r17e every part passed in 4.1 minutes, with the sign-off report of the r17e run, and plain OpenSTA read the same worst slack as the sessions that wrote the SDCs: setup +13.6 ps and hold +8.8 ps in ``func`` at SS, +262.2 and +3.6 ps at FF, and +1,787.6 and +8.8 ps in ``shift`` at SS, +2,060.3 and +3.6 ps at FF. On r12 every part passed, with the sign-off report of the r12 run. Plain OpenSTA read the same worst slack as sign-off:
 
 ======================  ============  ============
 mode and corner         setup (ps)    hold (ps)
@@ -259,13 +281,13 @@ No TT views are handed off, although sign-off also times TT.
 Known limits and open items
 ---------------------------
 
-- The specification now holds every pin of the clock network to 60 ps at every corner. Release 1.1's tree (r12) has 20 buffer inputs over it at SS, the worst at 87.3 ps (83.8 ps at TT, 85.0 ps at FF), while its register clock pins stay within 59.1 ps at SS and 55.7 ps at TT. Its hand-off SDCs carry no clock-path limit. r16, the clean run of the current flow with the port mend (commit ``7f0ff6a``), meets the limit in both modes (51.1 ps at SS, 45.7 ps at TT, 44.9 ps at FF) and sign-off passed every group on it, with setup +0.05 ps at SS and hold +2.9 ps at FF. Its flop fanout check failed on four flops over 32 sinks (39 at worst), so no release carries the new tree yet, and release 1.1 stays the release to use. Commit ``51e58a8`` clones those flops and has not been laid out.
-- Release 1.1's AXI4-Lite port drops ``bvalid`` and ``rvalid`` during ``rst_n`` alone before their handshake, and, with no older trigger word pending, reports ``STATUS.drained`` and takes a tree access in one cycle between the ``tlast`` of a stopped engine's last event and its word. Both are mended from commit ``7f0ff6a`` on (interface specification, AXI4-Lite and Tree memory), and no release carries the mend yet.
+- Release 1.2 (r17e) meets the specification's 60 ps clock-tree slew limit in both modes (54.0 ps at SS, 51.5 ps at TT and FF), and its hand-off SDCs carry the limit. Release 1.1's tree (r12) has 20 buffer inputs over it at SS, the worst at 87.3 ps, and its SDCs carry no clock-path limit.
+- Release 1.1's AXI4-Lite port drops ``bvalid`` and ``rvalid`` during ``rst_n`` alone before their handshake, and, with no older trigger word pending, reports ``STATUS.drained`` and takes a tree access in one cycle between the ``tlast`` of a stopped engine's last event and its word. Release 1.2 carries the mend (interface specification, AXI4-Lite and Tree memory).
 - A later functional or timing ECO on this block should be planned with a full detailed route. The ECO stage routes only the nets that it touched, in rounds, with every other net held. On r15 its 24 nets ended clean in three rounds and passed sign-off's routing check. On the routed trial r15t its 46 nets did not, because the router does not check corner spacing and end-of-line rules against held wiring in the crowded enumerator and register file rows, and the whole-die router (up to 150 minutes at about 40 GB) had to take over.
 - Release 1.0 (r11) was the same layout without sign-off, because the mutants check was open. Release 1.1 (r12) is signed off. The check passed once the SRAM models judged every chip enable in the bench, which changed no stage input. The views are those of a design that meets timing, slew, IR drop, DRC and LVS as sign-off judges them.
-- The hold margin is thin at FF: +5.2 ps on ``u_front_end/u_sorter`` inside the block, and +11.3 ps at SS from ``scan_in[4]``. The 8 ps hold uncertainty is already counted. No flat timing of the block inside a top has been run.
-- Setup at SS is met by 1.4 ps, with the SRAMs timed from their typical view.
-- Utilization on the frozen outline is 59.47%, against 54% at RTL freeze, because of the register clones (commit ``2b80b69``) and the tree, repair and hold buffers.
+- The hold margin is thin at FF: +3.6 ps on ``u_front_end/u_sorter`` inside the block on r17e, and +8.8 ps at SS from ``scan_in[4]``. The 8 ps hold uncertainty is already counted. No flat timing of the block inside a top has been run.
+- Setup at SS is met by 13.6 ps on r17e, with the SRAMs timed from their typical view.
+- Utilization on the frozen outline is 59.15% on r17e, against 54% at RTL freeze, because of the register clones (commit ``2b80b69``) and the tree, repair and hold buffers.
 - Slack, power and IR drop rest on the SRAMs' typical-only views, and are estimates.
 - The SRAM cells are empty in the GDS, because the kit's SRAM abstracts have no layout. The top's GDS merge must supply them, and the kit has none to give.
 - The monitor in the keep-out overlaps the block's outline (see Keep-out).
