@@ -13,6 +13,14 @@ r17e, ``make signoff SIGNOFF_ARGS=--record`` at ``6c61c7e`` (52.8 minutes of own
     SIGNOFF PASS dvf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     Own checks and sign-off passed
 
+``signoff run signoff/dvf.toml --release`` then ran once on the r17e build at ``7bec2c5``, which adds the record and the emptied pending list, with its own output folder (22.8 minutes). It compared the figures with the record that ``make signoff`` had just written:
+
+.. code-block:: text
+
+    SIGNOFF PASS dvf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` on the same build was stopped once by hand during its first SDC session and then run again to the end, and ``make handoff-check`` passed in 4.1 minutes with the sign-off report of ``make signoff``. The files, sizes and digests are in the integration notes.
+
 r17, ``make signoff SIGNOFF_ARGS=--record`` at ``d1d15c6`` (49.8 minutes of own checks and sign-off):
 
 .. code-block:: text

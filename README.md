@@ -4,34 +4,34 @@ Chocorua-DVF is the displaced-vertex engine of one Level-1 track-trigger correla
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of run r16 (stages at commit `7f0ff6a`), drawn by its finish stage (metal layers; the SRAM abstracts have no layout).
+The picture is the routed layout of run r17e (stages to the routed database at commit `d1d15c6`, ECO and finish at `6c61c7e`), drawn by its finish stage (metal layers; the SRAM abstracts have no layout).
 
 ## Status
 
-Release 1.1 (commit `baef4b1`, run r12) is the signed-off release and stays the release to use. The specification has since held every pin of the clock network to 60 ps of slew, which r12's tree misses at 20 inner pins (87.3 ps at SS). r16 is the clean run of the current flow with the port mend of commit `7f0ff6a`. It meets that limit in both modes, and sign-off passed every group on it, but the project's flop fanout check found four flops over 32 sinks (39 at worst), so it is not signed off (`runs/r16_clean_run.rst`, `signoff/pending`). Commit `51e58a8` clones those registers (27 sinks at worst on its synthesized netlist) and has not been laid out.
+The block is signed off on run r17e. `make signoff` gave SIGNOFF PASS and every own check passed (`runs/r17_clean_run.rst`). r17e carries the port mend of commit `7f0ff6a` and the register copies of commit `51e58a8`, and meets the 60 ps clock-tree slew limit in both modes. Its stages up to the routed database are those of r17, a run from an empty build folder at `d1d15c6`, and its ECO, views, own checks and sign-off ran at `6c61c7e`, whose ECO upsizes the parent driver of a split clock buffer. r17 itself passed sign-off but failed the own clock report at one clock gate (65.6 ps at SS). Release 1.2 is that layout, and `--release` passed on it (see Release).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +0.05 ps (+184 at TT, +265 at FF), extracted, sign-off | r16, `7f0ff6a` |
-| hold, 8 ps uncertainty | met at every corner | +25.8 ps at SS, +13.8 at TT, +2.9 at FF | r16, `7f0ff6a` |
-| clock-tree slew, every pin | at most 60 ps at every corner and mode | 51.1 ps at SS, 45.7 at TT, 44.9 at FF, in `func` and `shift` (inner pins 45.7 ps at SS) | r16, `7f0ff6a` |
-| port registers from the mean clock arrival | 44.6 ps | 30.5 ps (sign-off), 13.3 ps (own check, scan ports aside) | r16, `7f0ff6a` |
-| event interval | one event every 504 cycles | 504 | sign-off bench, r16 |
-| trigger latency | fixed, at most 1,000 cycles | 960 for every word: 249 words on the RTL, 996 on each r16 netlist (four starts), 280 after 496-pair events | bench and gatesim, r16, `runs/latency.rst` |
-| lane latency | fixed, at most 40 cycles | 38 for every pair: 60,207 on the RTL, 240,828 on each r16 netlist | bench and gatesim, r16, `runs/latency.rst` |
-| cells | about 50,000, ceiling 100,000 planned | 109,427 after synthesis (`LANES` = 1), 113,695 placed | r16, `7f0ff6a` |
-| utilization | 54% at RTL freeze | 59.16% routed, with the register clones (+3.54 points), against the floorplan check's 57.54 +- 2 | r16, `7f0ff6a` |
-| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r16 |
-| SLVT share | at most 25% of cells | 1.1% routed | r16, `7f0ff6a` |
-| flop fanout | at most 32 sinks, routed | **missed**: 39 at `u_axil_regs/state[3]`, four flops over 32 (r12: 27) | r16, `7f0ff6a` |
-| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r16 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 in control | r16 |
-| power | -- | 78.6 mW at TT on the workload run (SRAMs from stated figures) | r16, `7f0ff6a` |
-| IR drop | 3% per rail | 1.09% worst | r16, `7f0ff6a` |
-| DRC, LVS | clean | clean (sign-off drc and lvs by tracing) | r16, `7f0ff6a` |
-| RTL against final netlist | proved or simulated equal | equiv and rtl checks passed | r16, `7f0ff6a` |
+| core clock, setup at SS, 5% OCV | 891 ps, WNS >= 0 | +13.6 ps (+186 at TT, +262 at FF), extracted, sign-off | r17e, `6c61c7e` |
+| hold, 8 ps uncertainty | met at every corner | +8.8 ps at SS, +11.3 at TT, +3.6 at FF | r17e, `6c61c7e` |
+| clock-tree slew, every pin | at most 60 ps at every corner and mode | 54.0 ps at SS, 51.5 at TT, 51.5 at FF, in `func` and `shift` (register pins 53.8 ps at SS) | r17e, `6c61c7e` |
+| port registers from the mean clock arrival | 44.6 ps | 27.8 ps (sign-off), 23.8 ps (own check, scan ports aside) | r17e, `6c61c7e` |
+| event interval | one event every 504 cycles | 504 | sign-off bench, r17e |
+| trigger latency | fixed, at most 1,000 cycles | 960 for every word: 249 words on the RTL, 996 on each r17e netlist (four starts), 280 after 496-pair events | bench and gatesim, r17e, `runs/latency.rst` |
+| lane latency | fixed, at most 40 cycles | 38 for every pair: 60,207 on the RTL, 240,828 on each r17e netlist | bench and gatesim, r17e, `runs/latency.rst` |
+| cells | about 50,000, ceiling 100,000 planned | 109,370 after synthesis (`LANES` = 1), 113,625 placed | r17e, `6c61c7e` |
+| utilization | 54% at RTL freeze | 59.15% routed, with the register clones (+3.54 points), against the floorplan check's 57.54 +- 2 | r17e, `6c61c7e` |
+| die | square, frozen at RTL freeze | 191.16 x 191.16 um (36,542 um2) | r03, r17e |
+| SLVT share | at most 25% of cells | 2.1% routed | r17e, `6c61c7e` |
+| flop fanout | at most 32 sinks, routed | 28 at `u_clusterer/handoff_count[89]` | r17e, `6c61c7e` |
+| line and branch coverage | 90% each | 100% and 100%, two exclusions with reasons | r17e |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 19 of 20 in control; the four survivors are listed in `runs/r17_clean_run.rst` | r17e |
+| power | -- | 78.8 mW at TT on the workload run (SRAMs from stated figures) | r17e, `6c61c7e` |
+| IR drop | 3% per rail | 0.88% worst | r17e, `6c61c7e` |
+| DRC, LVS | clean | clean (sign-off drc and lvs by tracing) | r17e, `6c61c7e` |
+| RTL against final netlist | proved or simulated equal | equiv and rtl checks passed | r17e, `6c61c7e` |
 
-The figures are sign-off's on r16's final layout (`--release` run, `runs/r16_clean_run.rst`) and its own checks. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
+The figures are sign-off's on r17e's final layout (`make signoff`, `runs/r17_clean_run.rst`) and its own checks. Slack, power and IR drop rest on the SRAMs' typical-only views and are estimates.
 
 ![r11 placement by unit](runs/r11_units.png)
 
@@ -39,7 +39,7 @@ The placed r11 database colored by unit (`make unit-image UNIT_ODB=build/flow/pl
 
 ## RTL freeze
 
-The RTL was frozen at commit `2663ac6`, and the die side derived from that netlist at 54% utilization is 191.16 um. The floorplan check fails on any other outline. Three RTL changes have been made since, each with its reason in its commit. Commit `2b80b69` clones the broadcast and high-fanout registers, because the fanout check counted through buffers found 417 flops over 32 sinks on r08, up to 295 (`runs/flop_fanout_r08.txt`, `runs/cloned_registers.rst`). It adds 3,238 flops and 1,237 um2, 3.54 points of utilization on the frozen outline, which the floorplan check lists. The bench, coverage and the four-state check pass on it. Commit `7f0ff6a` keeps `STATUS.drained` low between an event's `tlast` and the load of its release timer, and keeps `bvalid` and `rvalid` high through `rst_n` alone until their handshake. Its synthesis has 109,434 cells against 108,848 for the same flow at `51d48e3`: the two mended modules lost 24 cells, and `dvf_cluster_select` and `dvf_rsqrt`, whose RTL did not change, came out of the mapper 610 cells larger (+65.6 um2 in all). Commit `51e58a8` clones the port's `WRITE_READY` and `TREE_ACCESS` decodes and the cluster table's open bits, which r16 found over 32 sinks: 27 sinks at worst and +0.26 um2 on its synthesized netlist, not yet laid out. Synthesis keeps the enumerator's state and its probe copy in the RTL's binary code (commit `18efb20`), because a one-hot state beside a binary copy left the rtl check unable to pair them.
+The RTL was frozen at commit `2663ac6`, and the die side derived from that netlist at 54% utilization is 191.16 um. The floorplan check fails on any other outline. Three RTL changes have been made since, each with its reason in its commit. Commit `2b80b69` clones the broadcast and high-fanout registers, because the fanout check counted through buffers found 417 flops over 32 sinks on r08, up to 295 (`runs/flop_fanout_r08.txt`, `runs/cloned_registers.rst`). It adds 3,238 flops and 1,237 um2, 3.54 points of utilization on the frozen outline, which the floorplan check lists. The bench, coverage and the four-state check pass on it. Commit `7f0ff6a` keeps `STATUS.drained` low between an event's `tlast` and the load of its release timer, and keeps `bvalid` and `rvalid` high through `rst_n` alone until their handshake. Its synthesis has 109,434 cells against 108,848 for the same flow at `51d48e3`: the two mended modules lost 24 cells, and `dvf_cluster_select` and `dvf_rsqrt`, whose RTL did not change, came out of the mapper 610 cells larger (+65.6 um2 in all). Commit `51e58a8` clones the port's `WRITE_READY` and `TREE_ACCESS` decodes and the cluster table's open bits, which r16 found over 32 sinks: 27 sinks at worst and +0.26 um2 on its synthesized netlist, and 28 at worst on the routed r17e layout (`runs/cloned_registers.rst`). Synthesis keeps the enumerator's state and its probe copy in the RTL's binary code (commit `18efb20`), because a one-hot state beside a binary copy left the rtl check unable to pair them.
 
 ## Test command
 
@@ -70,13 +70,23 @@ The SRAM access checks themselves are part of the bench: the overwrite models in
 
 ## Hand-off
 
-`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on five broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r12 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes and digests is in the integration notes. The check's reading of the clock-path limit was tried on hand-made SDCs only. On r15's build, which is not signed off, the check passed and its demonstration failed on all five broken copies, the fifth (an SDC without the limit) among them, its first run on a full hand-off (`runs/r15_eco_rounds.rst`). On r16's build, which is not signed off, `make handoff` (6.4 minutes) and `make handoff-check` (4.9 minutes, with r16's sign-off report) passed (`runs/r16_clean_run.rst`).
+`make handoff` writes the chip-top views of the routed database into `build/flow/handoff`: the GDS, the abstract LEF with the monitor keep-out open, Liberty at SS and FF (each written in a session of its own), the routed netlist with and without supply pins and fill, the SPEF for each corner, an SDC for each mode and corner that plain OpenSTA reads, the scan chain order and a digest of every file. `make handoff-check` reads them back as a top would and fails on any mismatch, and `make handoff-check-demo` shows it failing on five broken copies. `doc/integration.rst` gives what the chip top needs: pins, keep-out, supply, clocks, resets, port budgets, scan, views and open items. On r12 every part of the check passed and every broken copy of its demonstration failed; the file list with sizes and digests is in the integration notes. The check's reading of the clock-path limit was tried on hand-made SDCs only. On r15's build, which is not signed off, the check passed and its demonstration failed on all five broken copies, the fifth (an SDC without the limit) among them, its first run on a full hand-off (`runs/r15_eco_rounds.rst`). On r17e's build, the signed-off release 1.2, `make handoff` and `make handoff-check` (4.1 minutes, with r17e's sign-off report) passed, and the integration notes list its files with sizes and digests.
 
 ## Release
 
-Release 1.2 is not made. r16, the clean run of the current flow with the port mend, failed the flop fanout check (see Status). `signoff run signoff/dvf.toml --release` ran once on its build, beside `make signoff` and so before that run had written its record, and gave `SIGNOFF FAIL dvf (not signed off): 28 passed; failed: record`, on one figure alone: 2,930 excepted endpoints against the 2,934 that r11 and r12 recorded. Release 1.1 stays the release to use.
+Release 1.2 is commit `7bec2c5` (run r17e), the signed-off release to use. It builds from its own commit in a fresh clone with an empty build folder, with the tools below:
 
-Release 1.1 is commit `baef4b1`, the signed-off release. It builds from its own commit in a fresh clone with an empty build folder, with the tools below:
+    git clone <this repository> dvf-1.2 && cd dvf-1.2 && git checkout 7bec2c5
+    make signoff SIGNOFF_ARGS=--record
+    make handoff handoff-check
+
+r17e was built in two steps. r17 ran every stage from an empty build folder at `d1d15c6`, and the ECO, the finish stage, the views, the own checks and sign-off then ran at `6c61c7e` on a copy of that folder, because only the ECO script had changed. `7bec2c5` adds the sign-off record and removes the met row from `signoff/pending`, and changes no stage input. No run of `7bec2c5` from an empty build folder has been made. `signoff run signoff/dvf.toml --release` was run once on the r17e build at `7bec2c5`:
+
+    SIGNOFF PASS dvf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off is `make handoff` on the r17e build, with the same files as release 1.1. Their sizes and digests are listed in the integration notes, and `make handoff-check` passed on them. Release 1.2 mends the two port faults of release 1.1 (see the integration notes) and meets the clock-tree slew limit that release 1.1 misses.
+
+Release 1.1 is commit `baef4b1`, signed off against the limits of its time. It builds from its own commit in a fresh clone with an empty build folder, with the tools below:
 
     git clone <this repository> dvf-1.1 && cd dvf-1.1 && git checkout baef4b1
     make signoff SIGNOFF_ARGS=--record
